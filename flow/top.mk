@@ -2,6 +2,7 @@ TOP_BUILD := $(BUILD)/l1d
 TOP_RTL ?= $(addprefix rtl/,l1d_pkg.sv l1d_clock_gate.sv reset_stage.sv lsu_port.sv req_router.sv \
   rsp_gather.sv l2_port.sv fill_port.sv cfg_ctl.sv l1d_bank.sv l1d.sv)
 TOP_SDC := constraints/l1d_func.sdc
+TOP_SHIFT_SDC := constraints/l1d_shift.sdc
 TOP_SYNTH_SDC := constraints/l1d_synth.sdc
 TOP_SCRIPTS := flow/top/settings.tcl flow/top/libraries.tcl
 
@@ -47,6 +48,7 @@ $(TOP_BUILD)/%.stamp: export ADDITIONAL_LIBS = $(ASAP7_SRAM_LIBS)
 $(TOP_BUILD)/%.stamp: export BANK_VIEWS = $(TOP_BANK_VIEWS)
 $(TOP_BUILD)/%.stamp: export NETLIST = $(TOP_BUILD)/synth/l1d.v
 $(TOP_BUILD)/%.stamp: export SDC_FILE = $(TOP_SDC)
+$(TOP_BUILD)/%.stamp: export SHIFT_SDC_FILE = $(TOP_SHIFT_SDC)
 $(TOP_BUILD)/%.stamp: export RESULTS_DIR = $(TOP_BUILD)/pnr
 $(TOP_BUILD)/%.stamp: export REPORTS_DIR = $(TOP_BUILD)/reports
 $(TOP_BUILD)/%.stamp: export IMAGES_DIR = $(TOP_BUILD)/images
@@ -84,33 +86,33 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/pdn.hash
 # Column taps on the broadcast buses, global placement, scan stitching, repair and legalization.
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.stamp FORCE
 	$(call input_hash,$@,$(TOP_BUILD)/pnr/pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/top/place.tcl \
-	  flow/top/scan_stitch.tcl,$(PNR) $(THREADS))
+	  flow/top/scan_stitch.tcl flow/top/shift_mode.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.hash
 	$(call layout,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
-	@grep -h "strip:\|^west end\|^column taps\|^SCAN\|^setup WNS" $(TOP_BUILD)/logs/3_place.log
+	@grep -h "strip:\|^west end\|^column taps\|^SCAN\|^PORTS\|^setup WNS" $(TOP_BUILD)/logs/3_place.log
 	cp $< $@
 
 # CLOCK TREE
 # Sink groups, one balanced tree with the banks early by their own insertion delay, then the
 # constraints again with the tree and repair at SS and FF.
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.stamp $(TOP_VIEWS_STAMP) FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/pnr/place.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/cts.tcl \
-	  flow/top/clock_report.tcl,$(PNR) $(THREADS))
+	$(call input_hash,$@,$(TOP_BUILD)/pnr/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/cts.tcl \
+	  flow/top/clock_report.tcl flow/top/shift_mode.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.hash
 	$(call layout,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log)
-	@grep -h "^CLOCK\|^TIMING\|^SCAN\|^HOLD" $(TOP_BUILD)/logs/4_cts.log
+	@grep -h "^CLOCK\|^TIMING\|^SCAN\|^HOLD\|^SHIFT" $(TOP_BUILD)/logs/4_cts.log
 	cp $< $@
 
 # GLOBAL ROUTE
 $(TOP_BUILD)/groute.hash: $(TOP_BUILD)/cts.stamp FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/pnr/cts.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/groute.tcl \
-	  flow/top/clock_report.tcl,$(PNR) $(THREADS))
+	$(call input_hash,$@,$(TOP_BUILD)/pnr/cts.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/groute.tcl \
+	  flow/top/clock_report.tcl flow/top/shift_mode.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/groute.hash
 	$(call layout,flow/top/groute.tcl,$(TOP_BUILD)/logs/5_groute.log)
-	@grep -h "^OVERFLOW\|^CLOCK\|^TIMING" $(TOP_BUILD)/logs/5_groute.log
+	@grep -h "^OVERFLOW\|^CLOCK\|^TIMING\|^SHIFT" $(TOP_BUILD)/logs/5_groute.log
 	cp $< $@
 
 # DETAILED ROUTE AND FILL
@@ -126,22 +128,23 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.hash
 # The last setup and hold misses of the routed layout, repaired on extracted
 # parasitics, with only new and resized cells moved and their nets routed again.
 $(TOP_BUILD)/route_eco.hash: $(TOP_BUILD)/route.stamp FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/pnr/route.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/eco.tcl,$(PNR) $(THREADS))
+	$(call input_hash,$@,$(TOP_BUILD)/pnr/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/eco.tcl \
+	  flow/top/shift_mode.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/route_eco.stamp: $(TOP_BUILD)/route_eco.hash
 	$(call layout,flow/top/eco.tcl,$(TOP_BUILD)/logs/6_eco.log)
-	@grep -h "^TIMING\|^ECO\|^ROUTE\|^PLACE" $(TOP_BUILD)/logs/6_eco.log
+	@grep -h "^TIMING\|^ECO\|^ROUTE\|^PLACE\|^SHIFT\|^PORTS" $(TOP_BUILD)/logs/6_eco.log
 	cp $< $@
 
 # FINAL DEF, NETLIST AND PARASITICS
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route_eco.stamp FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/pnr/route_eco.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/final.tcl \
-	  flow/top/clock_report.tcl,$(PNR))
+	$(call input_hash,$@,$(TOP_BUILD)/pnr/route_eco.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/final.tcl \
+	  flow/top/clock_report.tcl flow/top/shift_mode.tcl,$(PNR))
 
 $(TOP_BUILD)/final.stamp: export FINAL_DIR = $(TOP_BUILD)/final
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.hash
 	$(call layout,flow/top/final.tcl,$(TOP_BUILD)/logs/7_final.log)
-	@grep -h "^CLOCK\|^TIMING" $(TOP_BUILD)/logs/7_final.log
+	@grep -h "^CLOCK\|^TIMING\|^SHIFT" $(TOP_BUILD)/logs/7_final.log
 	cp $< $@
 
 # GDS

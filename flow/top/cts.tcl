@@ -2,6 +2,7 @@ set corners {SS FF}
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/shift_mode.tcl
 read_db $::env(RESULTS_DIR)/place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -100,22 +101,23 @@ unset_dont_use $hold_delay_cells
 # come up to a tenth of the latency later under the derates. A chain of
 # delay cells at the pin serves all of the input's registers, where hold
 # repair would pad each register. Inputs short of setup slack are left to
-# hold repair.
+# hold repair. The chain goes behind the port's kept buffer.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set delayed 0
 for {set round 0} {$round < $input_hold_rounds} {incr round} {
   set count 0
   foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} continue
+    set net [port_logic_net $bterm]
     set port [get_ports [$bterm getName]]
     if {[get_property $port slack_min] >= $hold_margin || [get_property $port slack_max] < $input_hold_setup_reserve} {
       continue
     }
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
-    insert_buffer -net [$net getName] -buffer_cell $input_hold_cell -location [list $x [expr {double($y) / $dbu}]] \
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -load_pins $loads -buffer_cell $input_hold_cell -location [list $x [expr {double($y) / $dbu}]] \
       -buffer_name input_hold -net_name input_hold
     incr count
   }
@@ -128,6 +130,7 @@ join_east_strip
 
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+repair_shift_mode "after the tree"
 puts "PLACE [join_east_strip] new cells joined the east strip"
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/shift_mode.tcl
 read_db $::env(RESULTS_DIR)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -40,6 +41,8 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells
+repair_shift_mode "routed"
+keep_port_buffers BUFx4_ASAP7_75t_R
 puts "PLACE [join_east_strip] new cells joined the east strip"
 
 set locked {}

@@ -2,6 +2,7 @@ set corners {SS FF}
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/shift_mode.tcl
 read_db $::env(RESULTS_DIR)/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -39,4 +40,15 @@ report_checks -path_delay max -scenes SS -group_path_count 10 > $::env(REPORTS_D
 report_checks -path_delay min -scenes SS -group_path_count 5 > $::env(REPORTS_DIR)/final_hold_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 > $::env(REPORTS_DIR)/final_hold_FF.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_electrical.rpt
+
+# SHIFT MODE
+# The scan-enable tree switches only here.
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "SHIFT routed: [count_slew_misses] slew misses, hold WNS\
+  [join [lmap corner $corners {format "$corner %.1f ps" [worst_slack -min -scene $corner]}] {, }]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_electrical_shift.rpt
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_design_area

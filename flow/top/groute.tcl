@@ -2,6 +2,7 @@ set corners {SS FF}
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/shift_mode.tcl
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -60,6 +61,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
+repair_shift_mode "global route"
 puts "PLACE [join_east_strip] new cells joined the east strip"
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/shift_mode.tcl
 read_db $::env(RESULTS_DIR)/pdn.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -153,13 +154,16 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Every port gets its own buffer. buffer_ports passes over scan_en, which
 # the mission mode holds at 0, so its buffer is put in by hand, and its tree
 # to the 17,000 scan cells is built by repair_design under -case_ports.
+# The port buffers are then kept out of repair at every later stage.
 estimate_parasitics -placement
 buffer_ports
 set scan_enable_cell BUFx4_ASAP7_75t_R
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set port_box [[$block findBTerm scan_en] getBBox]
 insert_buffer -buffer_cell $scan_enable_cell -net scan_en -buffer_name scan_en_port -net_name scan_en_port \
   -location [list [expr {double([$port_box xMax]) / $dbu + 4.0}] [expr {double([$port_box yMin]) / $dbu}]]
 repair_design -case_ports
+keep_port_buffers $port_buffer_cell
 repair_timing -setup
 detailed_placement
 check_placement -verbose
