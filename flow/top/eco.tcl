@@ -28,13 +28,43 @@ report_timing_line "routed"
 
 # REPAIR
 # Only new and resized cells may move: every other cell is locked around
-# the legalization and placed again after it.
-set eco_setup_margin 2
+# the legalization and placed again after it. The margins allow for the
+# sign-off extraction, which read the routed top 3 ps worse than this one.
+set eco_setup_margin 5
 set eco_hold_margin 2
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# SEQUENTIAL CELLS SHORT OF SETUP
+# Repair may not change scan flip-flops and clock gates (they are reached
+# only through the scan swap and the clock-gate mapping). Where one of them
+# ends a path short of the setup margin, mostly at the LSU inputs and at the
+# response FIFOs' head clock gates, it takes the SLVT flavour of the same
+# cell: the same footprint and pins, so its wires stay, and a clock gate's
+# setup time falls by some 25 ps. Hold repair follows.
+set eco_sequential_margin 10
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((SDFH|ICG)\w*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+  set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < $eco_sequential_margin} {
+    replace_cell [get_cells [$inst getName]] ${stem}SL
+    dict set before [$inst getName] [list ${stem}SL [$inst getLocation]]
+    incr swapped
+  }
+}
+puts "ECO $swapped scan flip-flops and clock gates to SLVT"
+report_timing_line "after the SLVT swap"
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
