@@ -70,6 +70,9 @@ module scan_shift_tb;
           scan_in[chain] = edges < pattern[chain].size() ? pattern[chain][edges] : draw(chain);
         end
       end
+      if (edges % 2000 == 0) begin
+        $display("progress: %0d of %0d shifts", edges, shifts);
+      end
       if (edges < shifts) begin
         #5 clk = 1'b1;
         #5 clk = 1'b0;
