@@ -210,4 +210,12 @@ $(BANK_BUILD)/image.stamp: $(BANK_BUILD)/image.hash
 	$(call openroad,flow/bank/image.tcl,$(BANK_BUILD)/logs/image.log)
 	@cp $< $@
 
+# The routed bank for the documents: doc/images/l1d_bank_routed.png is a copy of this one.
+.PHONY: bank-pictures
+bank-pictures: export IMAGE_DEF = $(BANK_BUILD)/final/l1d_bank.def
+bank-pictures: export IMAGE_PNG = $(BANK_BUILD)/l1d_bank_final.png
+bank-pictures: $(BANK_BUILD)/final.stamp
+	$(call openroad,flow/bank/image.tcl,$(BANK_BUILD)/logs/image_final.log)
+	convert $(BANK_BUILD)/l1d_bank_final.png -resize 300x $(BANK_BUILD)/l1d_bank_routed.png
+
 -include flow/top.mk
