@@ -142,11 +142,21 @@ macros.
      - top_route.rst
    * - top-route-final
      - l1d
-     - GDS, ECO, flat timing, full sign-off
+     - GDS, ECO, flat timing, sign-off run (electrical failed; drc and the checks after it without result)
      - -4.4 (routed, flow); +19.0 (flat)
      - -4.7 (flow)
      - +9.3 (FF, flow); +6.4 (FF, flat)
      - 70
-     - sign-off run
-     - see runs/signoff.csv
+     - sign-off run, no result
+     - not kept
+     - top_route.rst
+   * - top-route-8
+     - l1d
+     - GDS, ECO, flat timing, full sign-off run (ir failed; routing, levels, goals and record without result when recorded here)
+     - +8.4 (routed, flow); +3.8 (sign-off); +21.0 (flat)
+     - 0
+     - +7.4 (FF, flow, sign-off and flat)
+     - 101
+     - sign-off drc passes
+     - not recorded
      - top_route.rst

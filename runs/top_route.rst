@@ -1,10 +1,11 @@
-Top routed to GDS, runs top-route-1 to top-route-final
-======================================================
+Top routed to GDS, runs top-route-1 to top-route-8
+==================================================
 
 Runs top-route-1 to top-route-C were trials outside the flow's build
 folder, each from synthesis to extraction, on the bank's earlier routed
-layout (bank-route-1). Run top-route-final is the flow's own run on the
-bank's final layout (bank-route-2, with the half-pitch straps). All ran
+layout (bank-route-1). Runs top-route-final and top-route-8 are the
+flow's own runs on the bank's final layout (bank-route-2, with the
+half-pitch straps); top-route-8 is the one signed off. All ran
 on four to eight threads, and each took 10 to 25 minutes.
 
 Scan out
@@ -81,6 +82,14 @@ top-route-7             c87aed1     flow's run,     142              +1.8       
 top-route-final         bc7f4c2     port buffers,   70               -4.4          +9.3
                                     scan_en tree,
                                     with ECO
+top-route-8 (trial)     4d60451     shift-mode      125              -18.6         +12.3
+                                    repair with
+                                    hold
+top-route-8 (trial)     4d60451     shift-mode      101              -0.6          +7.4
+                                    slew only
+top-route-8             6a0cde5     SLVT swap of    101              +8.4          +7.4
+                                    head clock
+                                    gates in ECO
 ======================  ==========  ==============  ===============  ============  ============
 
 The trials after top-route-4 ran on 52c2803 with the LSU port change of
@@ -161,3 +170,122 @@ its ports, so the bank's budgets (600 ps of each bank-port cycle to the
 top) stay as they are: the rebudget moved nothing. Run top-route-7 gave
 the same picture (setup +18.7 ps, hold +8.5 ps at FF, ports at least
 40 ps and 29 ps).
+
+Run top-route-8
+---------------
+
+The sign-off run of top-route-final failed electrical: 357 scan-enable
+pins over the slew limit at SS (0.537 ns against 0.32) and four ports
+(``lsu0_req_valid``, ``lsu1_req_valid``, ``lsu1_req_addr[1]``,
+``lsu1_req_addr[5]``) whose buffers setup repair had taken out at
+placement. Read on the routed layout with its SPEF, the slew misses sat
+on the response FIFOs' and gather registers' scan enables at the band's
+west end, where the router detours round the crowded edges; placement's
+estimates had seen none of them. Placement now keeps every port buffer
+and its port net out of repair (``keep_port_buffers`` in
+``flow/top/shift_mode.tcl``), the input hold chains go behind the kept
+buffer, and the clock-tree, global-route and ECO stages repair slew and
+load under the shift constraints before the mission constraints come
+back (``repair_shift_mode``); the final stage reports the shift mode's
+slew.
+
+The first trial also repaired hold under the shift constraints, as the
+bank's flow does. At the top that padded mission paths: under the shift
+mode's 10 ns period repair sees no setup to keep, and 3,012 buffers took
+setup at SS from -17.8 to -101.2 ps at global route. Hold is now
+repaired in the mission mode only, which times the scan inputs as well.
+
+::
+
+  PORTS 2998 port buffers kept, 0 added
+  HOLD 814 delay cells at inputs in 3 rounds
+  SHIFT global route: 548 slew misses before repair
+  SHIFT global route: 0 slew misses after repair, hold WNS SS 35.7 ps, FF 11.5 ps
+  OVERFLOW after repair: 101 tracks on 95 gcell edges
+  TIMING after repair SS: setup WNS -18.8 ps, TNS -303.5 ps; hold WNS 35.0 ps, TNS 0.0 ps
+  ROUTE 0 router violations
+
+A sign-off slack run on that layout (after an ECO with a 2 ps margin,
+flow -0.6 ps) failed setup at SS by 3.4 ps, on ``lsu0_rsp_ready`` into
+the response FIFO's head clock gate and on LSU write data into the port
+registers. The clock gate's clock pin sits about 190 ps before the mean
+register arrival that the port budget counts from, and repair may not
+change scan flip-flops or clock gates. The ECO stage now gives each such
+cell that ends a path under 10 ps of setup the SLVT flavour of the same
+cell (same footprint and pins, so its wires stay), and its setup margin
+is 5 ps:
+
+::
+
+  TIMING routed SS: setup WNS -0.9 ps, TNS -1.5 ps; hold WNS 34.5 ps, TNS 0.0 ps
+  ECO 2 scan flip-flops and clock gates to SLVT
+  TIMING after the SLVT swap SS: setup WNS 22.8 ps, TNS 0.0 ps; hold WNS 31.0 ps, TNS 0.0 ps
+  SHIFT routed: 0 slew misses after repair, hold WNS SS 34.5 ps, FF 7.5 ps
+  ECO 1928 cells added, 5483 nets touched, 1662 wires removed
+  ROUTE ECO 0 router violations
+  CLOCK SS banks: pin skew 8.6 ps (limit 20.0), bank registers at 490.8 ps (pins 270.1 + 220.7),
+    top registers at 487.4 ps, difference +3.4 ps
+  CLOCK FF banks: pin skew 7.2 ps (limit 20.0), bank registers at 328.3 ps (pins 187.8 + 140.5),
+    top registers at 323.2 ps, difference +5.1 ps
+  TIMING routed SS: setup WNS 8.4 ps, TNS 0.0 ps; hold WNS 34.5 ps, TNS 0.0 ps
+  TIMING routed FF: setup WNS 138.5 ps, TNS 0.0 ps; hold WNS 7.4 ps, TNS 0.0 ps
+  SHIFT routed: 0 slew misses, hold WNS SS 34.5 ps, FF 7.4 ps
+
+Global-route overflow rose from 70 to 101 tracks (95 edges), at the same
+spot beside the first column; the 814 input delay cells (568 before) now
+stand behind the port buffers, in the west strip's rows. Detailed
+routing was started with it, as in every earlier run, and left no
+violations. The SLVT share of the top's cells is 21.4% (17.5% in
+top-route-final).
+
+Flat timing of top-route-8 (``make flat-timing``): setup +21.0 ps at SS
+(``l2_req_ready`` into the L2 port's output register), hold +32.2 ps at
+SS and +7.4 ps at FF; three unannotated drivers at the top (the unread
+fill PA inputs), none in the banks. Port slack of the eight positions:
+
+=========  ========  =========  =======  ========  ===========  ================
+position   setup in  setup out  hold in  hold out  bank clk     bank registers
+           (ps)      (ps)       (ps)     (ps)      pin SS (ps)  mean SS (ps)
+=========  ========  =========  =======  ========  ===========  ================
+u_bank0    51.7      53.2       88.3     38.6      269.7        470.5
+u_bank1    50.2      51.8       95.3     38.8      272.0        472.8
+u_bank2    33.1      57.4       94.9     36.3      276.0        477.9
+u_bank3    125.1     99.1       116.2    27.7      273.2        475.1
+u_bank4    50.2      76.4       104.8    31.3      267.9        468.7
+u_bank5    54.7      98.8       111.0    35.6      271.3        472.3
+u_bank6    51.5      67.8       109.7    33.7      267.4        468.2
+u_bank7    43.6      61.5       92.8     29.5      270.8        471.7
+=========  ========  =========  =======  ========  ===========  ================
+
+Hold is the FF corner's. The top's registers average 487.4 ps at SS and
+the banks' 468 to 478 ps, so the bank registers still land 10 to 19 ps
+before the top's. The bank's budgets stay as they are.
+
+The first full sign-off run of top-route-8 (with ``--record``) passed
+every check that had reported after 75 minutes (lock, size, structure,
+design, bench, coverage, equiv, rtl, gatesim, crossings, mutants, grid,
+macros, lvs, power, parasitics, corners, slack and placement, setup +3.8
+ps at SS in the func mode). Electrical passed every item and failed only
+on the open-items row ``l1d:electrical``, under which nothing failed any
+more. The run was stopped in drc (273 of 659 windows), the row removed,
+and the full run started again; ``runs/signoff_l1d.txt`` holds the
+second run's excerpt.
+
+In the second full run (``runs/signoff_l1d.txt``) every check that
+reported passed but ir: lock, size, structure, design, bench, coverage,
+equiv, rtl, gatesim, crossings, placement, mutants, power, grid, lvs,
+parasitics, electrical (13 of 13 items), slack (setup +3.8 ps at SS,
+hold +7.4 ps at FF), corners, macros, exceptions, clocks, constrained,
+sdc and drc (659 windows). ir failed: static drop 10.53% on VDD (73.7 mV
+at ``u_bank7``) and 18.59% on VSS (130 mV at ``u_bank2``) against 2%.
+The banks draw 607 mW of the top's 649 mW, and the largest branch
+currents of the drop run (17 to 24 mA on single M8 segments and M6-M7
+vias) lie on the banks' centre lines, as if each bank's current entered
+the top's grid near one point rather than over its 31 M5 strap pins.
+Whether the grid over the banks is too thin or the figure comes from how
+the command models a hardened block's current is not told apart yet
+(row ``l1d:ir``). The command's router check was still running when this
+record was written; its tile reports listed about 300 router-checker
+markers (spacing, end-of-line keep-out and minimum width, M1 to M6) that
+the flow's detailed router had not reported, so routing, levels, goals
+and record have no result here.
