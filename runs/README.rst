@@ -152,11 +152,11 @@ macros.
      - top_route.rst
    * - top-route-8
      - l1d
-     - GDS, ECO, flat timing, full sign-off run (ir failed; routing, levels, goals and record without result when recorded here)
+     - GDS, ECO, flat timing, full sign-off (ir failed, 28 checks passed)
      - +8.4 (routed, flow); +3.8 (sign-off); +21.0 (flat)
      - 0
      - +7.4 (FF, flow, sign-off and flat)
      - 101
      - sign-off drc passes
-     - not recorded
+     - 14,676 (cells, sign-off)
      - top_route.rst

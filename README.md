@@ -20,12 +20,11 @@ band edge. The top's global-route congestion map is
 `doc/images/l1d_groute_congestion.svg`.
 
 **Status: not signed off.** The bank is signed off (SIGNOFF PASS
-l1d_bank). The top reaches GDS, and in its full sign-off run (run
-top-route-8) every check with a result passes but ir: the static drop
-reaches 10.5% on VDD and 18.6% on VSS at the banks, against 2%. That miss
-stands in `signoff/pending` with what was seen; its cause is not settled
-yet. The run's routing, levels, goals and record checks had no result
-when these figures were taken (see below).
+l1d_bank). The top reaches GDS, and its full sign-off run (run
+top-route-8) ends SIGNOFF FAIL on ir alone: 28 checks pass, and the
+static drop reaches 10.5% on VDD and 18.6% on VSS at the banks, against
+2%. That miss stands in `signoff/pending` (added after the run) with what
+was seen; its cause is not settled yet (see below).
 
 The RTL is frozen at commit `1d9f591` with `MQ_DEPTH` 8 (see the
 specification, section RTL freeze).
@@ -57,7 +56,7 @@ The bench figures are from the workload run of the testbench.
 | bank clock pins balanced | within 20 ps | 8.6 ps at SS, 7.2 ps at FF (routed) | top-route-8 |
 | die area | | bank 23,510 um2, top 325,100 um2 | bank-route-2, top-route-8 |
 | cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 27,661 after synthesis | bank-route-2 |
-| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,681 after synthesis, 104,097 routed | top-route-8 |
+| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 104,097 routed | top-route-8 |
 | cells, all (210,000 in the plan) | | about 267,000 after synthesis | |
 
 ## What is closed and what is open
@@ -79,7 +78,8 @@ Closed:
   its full sign-off run, in which lock, size, structure, design, bench,
   coverage, equiv, rtl, gatesim, crossings, placement, mutants, power,
   grid, lvs, parasitics, electrical, slack, corners, macros, exceptions,
-  clocks, constrained, sdc and drc pass (`runs/signoff_l1d.txt`);
+  clocks, constrained, sdc, drc, routing, levels and goals pass, with
+  the figures recorded in `runs/signoff.csv` (`runs/signoff_l1d.txt`);
 - flat timing of both levels with each instance's parasitics, and the
   port budgets checked against it (no change was needed);
 - own checks, each seen to fail on a bad input (the `*-faults` targets):
@@ -102,13 +102,6 @@ Open:
   command models a hardened block's current is not yet told apart; an
   own drop run with each bank's current spread over its pins comes
   first, then a wider grid over the banks;
-- the top's routing, levels, goals and record checks had no result when
-  these figures were taken: the sign-off command's own router check was
-  still running tile by tile, and its tile reports already list some 300
-  router-checker markers (spacing, end-of-line keep-out and minimum width
-  on M1 to M6) that the flow's detailed router had not reported. Whether
-  the command judges them (it leaves out false markers at its tiles'
-  edges) is not known yet; a check without a result is not a pass;
 - the top is therefore not signed off.
 
 Weaknesses found and listed:
@@ -127,7 +120,7 @@ Weaknesses found and listed:
   since the tree builder balances the bank pins by the view's clock-tree
   path, which counts a weaker clock driver than the top's tree. Flat
   timing passes with this offset.
-- The top's own cells (45,681 after synthesis, 104,097 after placement,
+- The top's own cells (45,673 after synthesis, 104,097 after placement,
   repair, the tree and the ECO) are well above the plan's 18,000,
   mostly the seven-entry response FIFOs, the gather register and hold
   delay cells.
