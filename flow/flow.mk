@@ -49,6 +49,9 @@ endef
 
 FORCE:
 
+# The extractor of every routed layout's parasitics, as the sign-off's (flow/extraction.tcl).
+export EXTRACT_TOOL := $(OPENROAD)
+
 FLOW_SCRIPTS := flow/bank/setup.tcl flow/bank/settings.tcl $(LAYOUT_OPTIONS)
 export BANK_BUILD
 export BANK_NETLIST := $(BANK_BUILD)/synth/l1d_bank.v
@@ -125,7 +128,7 @@ $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/route.hash
 	@cp $< $@
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/final.tcl flow/bank/clock_report.tcl
+FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/final.tcl flow/bank/clock_report.tcl flow/extraction.tcl flow/extract_def.tcl
 
 $(BANK_BUILD)/final.hash: $(BANK_BUILD)/route.stamp FORCE
 	$(call input_hash,$@,$(BANK_BUILD)/5_2_route.odb $(BANK_SDC) $(FINAL_SCRIPTS),$(PNR))

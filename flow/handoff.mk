@@ -148,13 +148,14 @@ $(TOP_HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/netlist_l1d.hash
 	$(call handoff_move,$(HANDOFF_WORK)/l1d.v,$(HANDOFF)/verilog/l1d.v)
 
 # PARASITICS
-# One extraction a corner from the final database, with the platform's rules.
+# One extraction a corner from the final database, with the platform's rules and via resistance.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_l1d_bank_$(corner).hash): \
   $(HANDOFF_WORK)/spef_l1d_bank_%.hash: $(HANDOFF_WORK)/bank_db.hash FORCE
-	$(call input_hash,$@,$< flow/handoff_extract.tcl $(EXTRACT_RULES),$(PNR) $*)
+	$(call input_hash,$@,$< flow/handoff_extract.tcl flow/extraction.tcl flow/extract_def.tcl $(EXTRACT_RULES),$(PNR) $*)
 
 $(BANK_HANDOFF_SPEFS): private export EXTRACT_DB = $(BANK_FINAL_DB)
-$(BANK_HANDOFF_SPEFS): private export EXTRACT_RULES := $(EXTRACT_RULES)
+$(BANK_HANDOFF_SPEFS): private export EXTRACT_PLATFORM := $(ASAP7)
+$(BANK_HANDOFF_SPEFS): private export EXTRACT_LEFS := $(ASAP7_LEFS)
 $(BANK_HANDOFF_SPEFS): private export EXTRACT_CORNER = $*
 $(BANK_HANDOFF_SPEFS): private export EXTRACT_SPEF = $(HANDOFF_WORK)/l1d_bank_$*.spef
 $(BANK_HANDOFF_SPEFS): $(HANDOFF)/spef/l1d_bank_%.spef: $(HANDOFF_WORK)/spef_l1d_bank_%.hash
@@ -163,10 +164,11 @@ $(BANK_HANDOFF_SPEFS): $(HANDOFF)/spef/l1d_bank_%.spef: $(HANDOFF_WORK)/spef_l1d
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_l1d_$(corner).hash): \
   $(HANDOFF_WORK)/spef_l1d_%.hash: $(HANDOFF_WORK)/top_db.hash FORCE
-	$(call input_hash,$@,$< flow/handoff_extract.tcl $(EXTRACT_RULES),$(PNR) $*)
+	$(call input_hash,$@,$< flow/handoff_extract.tcl flow/extraction.tcl flow/extract_def.tcl $(EXTRACT_RULES),$(PNR) $*)
 
 $(TOP_HANDOFF_SPEFS): private export EXTRACT_DB = $(TOP_FINAL_DB)
-$(TOP_HANDOFF_SPEFS): private export EXTRACT_RULES := $(EXTRACT_RULES)
+$(TOP_HANDOFF_SPEFS): private export EXTRACT_PLATFORM := $(ASAP7)
+$(TOP_HANDOFF_SPEFS): private export EXTRACT_LEFS := $(ASAP7_LEFS) $(TOP_BANK_LEF)
 $(TOP_HANDOFF_SPEFS): private export EXTRACT_CORNER = $*
 $(TOP_HANDOFF_SPEFS): private export EXTRACT_SPEF = $(HANDOFF_WORK)/l1d_$*.spef
 $(TOP_HANDOFF_SPEFS): $(HANDOFF)/spef/l1d_%.spef: $(HANDOFF_WORK)/spef_l1d_%.hash

@@ -4,7 +4,7 @@ TOP_RTL ?= $(addprefix rtl/,l1d_pkg.sv l1d_clock_gate.sv reset_stage.sv lsu_port
 TOP_SDC := constraints/l1d_func.sdc
 TOP_SHIFT_SDC := constraints/l1d_shift.sdc
 TOP_SYNTH_SDC := constraints/l1d_synth.sdc
-TOP_SCRIPTS := flow/top/settings.tcl flow/top/libraries.tcl
+TOP_SCRIPTS := flow/top/settings.tcl flow/top/libraries.tcl flow/extraction.tcl flow/extract_def.tcl
 
 # The bank abstract of the bank flow; another LEF of the same outline and ports can stand in for it.
 TOP_BANK_LEF ?= $(BANK_BUILD)/l1d_bank.lef
@@ -102,7 +102,7 @@ $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.stamp $(TOP_VIEWS_STAMP) FORCE
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.hash
 	$(call layout,flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log)
-	@grep -h "^CLOCK\|^TIMING\|^SCAN\|^HOLD\|^SHIFT" $(TOP_BUILD)/logs/4_cts.log
+	@grep -h "^CLOCK\|^TIMING\|^SCAN\|^HOLD\|^SHIFT\|^REFERENCE" $(TOP_BUILD)/logs/4_cts.log
 	cp $< $@
 
 # GLOBAL ROUTE
@@ -112,7 +112,7 @@ $(TOP_BUILD)/groute.hash: $(TOP_BUILD)/cts.stamp FORCE
 
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/groute.hash
 	$(call layout,flow/top/groute.tcl,$(TOP_BUILD)/logs/5_groute.log)
-	@grep -h "^OVERFLOW\|^CLOCK\|^TIMING\|^SHIFT" $(TOP_BUILD)/logs/5_groute.log
+	@grep -h "^OVERFLOW\|^CLOCK\|^TIMING\|^SHIFT\|^REFERENCE" $(TOP_BUILD)/logs/5_groute.log
 	cp $< $@
 
 # DETAILED ROUTE AND FILL
@@ -133,7 +133,7 @@ $(TOP_BUILD)/route_eco.hash: $(TOP_BUILD)/route.stamp FORCE
 
 $(TOP_BUILD)/route_eco.stamp: $(TOP_BUILD)/route_eco.hash
 	$(call layout,flow/top/eco.tcl,$(TOP_BUILD)/logs/6_eco.log)
-	@grep -h "^TIMING\|^ECO\|^ROUTE\|^PLACE\|^SHIFT\|^PORTS" $(TOP_BUILD)/logs/6_eco.log
+	@grep -h "^TIMING\|^ECO\|^ROUTE\|^PLACE\|^SHIFT\|^PORTS\|^REFERENCE" $(TOP_BUILD)/logs/6_eco.log
 	cp $< $@
 
 # FINAL DEF, NETLIST AND PARASITICS
@@ -144,7 +144,7 @@ $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route_eco.stamp FORCE
 $(TOP_BUILD)/final.stamp: export FINAL_DIR = $(TOP_BUILD)/final
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.hash
 	$(call layout,flow/top/final.tcl,$(TOP_BUILD)/logs/7_final.log)
-	@grep -h "^CLOCK\|^TIMING\|^SHIFT" $(TOP_BUILD)/logs/7_final.log
+	@grep -h "^CLOCK\|^TIMING\|^SHIFT\|^REFERENCE" $(TOP_BUILD)/logs/7_final.log
 	cp $< $@
 
 # GDS

@@ -24,9 +24,12 @@ write_verilog -remove_cells $physical_cells $build/final/l1d_bank.v
 
 # EXTRACTION
 # The platform has one set of extraction rules, so one SPEF serves every corner.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/l1d_bank.spef
+# Extracted as the sign-off extracts, with via resistance (flow/extraction.tcl).
+# The LEFs are those that the setup reads.
+source flow/extraction.tcl
+set lefs [lmap lef {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_32x46} { file join $platform lef $lef.lef }]
+extract_as_signoff $build/final/l1d_bank.spef $lefs $platform $build/reports/final_extraction.log
 read_spef $build/final/l1d_bank.spef
 
 # REPORTS

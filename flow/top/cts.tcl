@@ -42,9 +42,7 @@ report_bank_balance $groups $corners
 
 # CONSTRAINTS WITH THE TREE
 # Port delays now count from the mean arrival of the tree.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_port_budgets "after the tree"
 estimate_parasitics -placement
 foreach corner $corners {
   puts [format "TIMING %s after the tree: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/shift_mode.tcl
+source flow/extraction.tcl
 read_db $::env(RESULTS_DIR)/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -22,9 +23,11 @@ write_def $final/l1d.def
 write_verilog -remove_cells $physical_cells $final/l1d.v
 
 # EXTRACTION
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/l1d.spef
+# As the sign-off extracts, with via resistance (flow/extraction.tcl).
+extract_as_signoff $final/l1d.spef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+  $::env(PLATFORM_DIR) $::env(REPORTS_DIR)/final_extraction.log
+read_spef $final/l1d.spef
+read_port_budgets "final"
 read_spef $final/l1d.spef
 
 # REPORTS

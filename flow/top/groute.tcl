@@ -49,15 +49,21 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations -ve
   -congestion_report_file $::env(REPORTS_DIR)/groute_congestion_first.rpt
 overflow "first route" $::env(REPORTS_DIR)/groute_congestion_first.rpt
 estimate_parasitics -global_routing
+read_port_budgets "first route"
+estimate_parasitics -global_routing
 report_timing_line "first route"
 
 # REPAIR ON ROUTED ESTIMATES
 # Slew and load are repaired again after setup repair, whose buffers can
-# drive long wires close to their limits.
+# drive long wires close to their limits, and setup once more after that:
+# the slew buffers are the smallest that meet the limit, and in
+# top-route-14 four of them (BUFx2 and BUFx3, LVT and RVT) on the 500 um
+# fill-valid net into u_bank1 left it at -200 ps until the ECO.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
 set_dont_use $hold_delay_cells

@@ -53,6 +53,42 @@ foreach corner {SS FF} {
   dict set bank_clock_insertion $corner $insertion
 }
 
+# PORT BUDGETS ON WIRES
+# The port delays count from the register clock pin nearest the clock's mean
+# arrival, which the SDC picks when it is read, and keeps. Read before the
+# session has wire parasitics, it picks on pin loads alone: the ECO of
+# top-route-12 took a register 8.7 ps after the mean at SS on its extracted
+# wires, and so read the LSU and L2 inputs late at SS and repaired hold
+# short of sign-off, which picks on the extracted layout. A stage therefore
+# reads the SDC again once its wires are estimated or extracted, and reports
+# how far the register it took lies from each corner's mean.
+proc read_port_budgets {label} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set words [at_mean_arrival clk]
+  set pin [lindex $words end]
+  set offsets {}
+  foreach corner $::corners {
+    set mean [mean_clock_arrival clk $corner]
+    set text [report_arrival_text $corner $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    lappend offsets [format "%s %+.1f ps (mean %.1f ps)" $corner [expr {($early + $late) / 2 - $mean}] $mean]
+  }
+  puts "REFERENCE $label: [get_full_name $pin], off the mean clock arrival by [join $offsets {, }]"
+}
+proc report_arrival_text {corner pin} {
+  set file [file join $::env(REPORTS_DIR) arrival_[pid].rpt]
+  report_arrival -scene $corner -digits 3 $pin > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  file delete $file
+  return $text
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
