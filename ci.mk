@@ -17,17 +17,24 @@ ci-top-early: top-synth
 # FULL SIGN-OFF
 # Rebuilds every level to GDS and runs the sign-off command on each level, then the
 # project's own checks. Every part runs; the target fails at the end if any failed.
+# The top's run (most of the time, most of it drc) goes in the background on 10 cores;
+# the bank's run and the own checks that read only the layouts use the other four.
+# Flat timing (about 10 GB a corner) waits for the top's run, and the IR check reads
+# the power and drop runs of both. SIGNOFF_FLAGS passes --record or --release to both.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: bank-gds bank-views bank-abstract top-gds
-	@failed=0; \
-	signoff run signoff/l1d_bank.toml -j 8 --out $(BUILD)/signoff/l1d_bank || failed=1; \
-	signoff run signoff/l1d.toml -j 8 --out $(BUILD)/signoff/l1d || failed=1; \
+	@failed=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/l1d.toml -j 10 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1d \
+	  > $(BUILD)/signoff/l1d.log 2>&1 & top=$$!; \
+	signoff run signoff/l1d_bank.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1d_bank || failed=1; \
 	$(MAKE) bank-check && grep -h "^floorplan check" $(BANK_BUILD)/logs/check_floorplan.log || failed=1; \
 	$(MAKE) top-check && grep -h "^check_floorplan_top" $(TOP_BUILD)/logs/check_floorplan.log || failed=1; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) scan-shift-bank || failed=1; \
 	$(MAKE) scan-shift-top || failed=1; \
 	$(MAKE) vt-share || failed=1; \
+	wait $$top || failed=1; cat $(BUILD)/signoff/l1d.log; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) ir-spread || failed=1; \
 	exit $$failed
