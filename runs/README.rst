@@ -230,3 +230,23 @@ macros.
      - 0 router violations
      - not kept
      - top_route.rst
+   * - top-route-14
+     - l1d
+     - GDS (port budgets read on wires); flat timing; sign-off slack and electrical (setup missed)
+     - +7.4 (flow); -3.0 (sign-off, 1 endpoint); +12.3 (flat)
+     - 0 (flow)
+     - +6.2 (FF, flow); +0.2 (sign-off); +3.3 (FF, flat)
+     - 57
+     - 0 router violations
+     - 93,920 (cells)
+     - top_route.rst
+   * - top-route-15
+     - l1d
+     - GDS (extraction with via resistance); flat timing; sign-off slack and electrical pass
+     - +11.0 (flow); +11.1 (sign-off); +15.1 (flat)
+     - 0
+     - +4.7 (FF, flow); +4.7 (sign-off); +4.0 (flat)
+     - 76
+     - 0 router violations
+     - 93,638 (cells)
+     - top_route.rst

@@ -465,3 +465,122 @@ ir have no verdict for top-route-13.
 Scan shift of top-route-12's final netlist with the banks' final
 netlists (``make scan-shift-top``): PASS, 16 chains, 103,989 bits
 compared after 14,710 shifts.
+
+Port budgets on wires, extraction with via resistance (top-route-14, -15)
+------------------------------------------------------------------------
+
+The hold misses of top-route-12 and -13 at the LSU and L2 inputs had one
+cause in the flow, seen in a scratch session on top-route-13's routed
+database: the SDC picks the register nearest the mean clock arrival for
+the port budgets when it is read, and keeps it. The global-route, ECO and
+final stages read the SDC right after the database, before any wire was
+estimated or extracted, so the register was picked on pin loads alone
+(mean arrival at SS 291.0 ps without wires, 504.7 ps with them). On the
+extracted wires that register lay 8.7 ps after the mean at SS in
+top-route-12, so the flow read the inputs late and repaired hold short.
+Each of these stages now reads the SDC again once its wires are
+estimated or extracted, and logs how far the register it took lies from
+each corner's mean (``REFERENCE`` lines): 0.1 ps at most at every stage of
+top-route-14 and -15. Read so, top-route-13's layout gave -0.9 ps of hold
+at FF in the flow against -4.9 ps in sign-off.
+
+Top-route-14 (commit of the first change, flow run from the floorplan in
+about 6 minutes on four threads): flow +7.4 ps setup at SS, +6.2 ps hold
+at FF; flat timing passes (setup +12.3 ps, hold +16.7 ps SS, +3.3 ps FF).
+Its sign-off slack and electrical run (``--only slack,electrical``):
+hold now passes (+0.2 ps), electrical passes (13 of 13), and setup
+misses by 3.0 ps on one endpoint, ``u_fill_port/delivered[0]`` to
+``u_bank1/fill_valid``, which the flow had read at +9.1 ps:
+
+::
+
+  fail setup/func/SS: -0.002977 ns (at least 0), u_fill_port/delivered[0]$_DFFE_PP_/QN to u_bank1/fill_valid; 1 of 45114 endpoints miss
+
+The 12 ps between the two readings of that 500 um path came from the
+extraction: the place-and-route tool's extractor counts no via
+resistance and the technology LEF gives the cut layers none, while the
+sign-off extracts with OpenROAD and the platform's cut resistances
+(17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7). Every
+extraction of a routed layout in the flow now runs OpenROAD's extractor
+on the layout's DEF with those resistances (``flow/extraction.tcl``,
+``flow/extract_def.tcl``): the top's ECO and final stages, the bank's
+final stage (so the bank's SPEF and timing views too; its layout is
+unchanged, its flow reads setup +21.4 ps and hold +8.8 ps, the sign-off's
+figures) and the hand-off SPEF. On top-route-14's layout the flow then
+read -3.4 ps setup and -0.1 ps hold at FF, against the sign-off's -3.0 and
++0.2. The ECO's margins went back to 5 ps.
+
+The weak stage on that path was made at global route: the second design
+repair, after setup repair, buffers long nets with the smallest cells
+that meet the slew limit, and four of them (BUFx2 and BUFx3, LVT and RVT)
+on the fill-valid net left it at -200 ps until the ECO. Global route now
+repairs setup once more after that (-21.7 ps after repair in
+top-route-15).
+
+Top-route-15 (commit 4e8f0a2, the bank's new views):
+
+::
+
+  OVERFLOW after repair: 76 tracks on 69 gcell edges
+  REFERENCE final: off the mean clock arrival by 0.0 ps at SS and FF
+  CLOCK SS banks: pin skew 12.1 ps (limit 20.0), bank registers at 490.5 ps (pins 286.6 + 203.9), top registers at 495.5 ps, difference -5.0 ps
+  CLOCK FF banks: pin skew 11.7 ps (limit 20.0), bank registers at 334.9 ps (pins 203.4 + 131.4), top registers at 333.2 ps, difference +1.7 ps
+  ECO 751 cells added, 1644 nets touched, 142 wires removed
+  ROUTE ECO 0 router violations
+  TIMING routed SS: setup WNS 11.0 ps, TNS 0.0 ps; hold WNS 11.3 ps, TNS 0.0 ps
+  TIMING routed FF: setup WNS 130.5 ps, TNS 0.0 ps; hold WNS 4.7 ps, TNS 0.0 ps
+
+Sign-off slack and electrical run on it: both pass, setup +11.1 ps and
+hold +4.7 ps (the flow's own +11.0 and +4.7). Flat timing passes: setup
++15.1 ps (``lsu0_req_wdata[288]`` into the LSU port), hold +4.0 ps at SS
+(``l2_fill_kind[1]`` into the fill port) and at FF; every position's ports
+positive:
+
+========  ============  ============  ==========  ==========  ==========  ===========
+position  setup in SS   setup out SS  hold in SS  hold out    hold in FF  hold out FF
+                                                  SS
+========  ============  ============  ==========  ==========  ==========  ===========
+u_bank0   73.6          101.3         197.8       97.4        86.8        41.8
+u_bank1   76.7          78.7          195.5       94.0        86.2        41.1
+u_bank2   83.2          100.9         213.2       94.5        85.8        43.4
+u_bank3   110.3         128.3         246.1       90.1        104.6       35.9
+u_bank4   68.1          118.8         199.6       107.3       74.6        49.2
+u_bank5   52.7          123.0         239.3       105.2       99.8        44.0
+u_bank6   71.4          55.2          228.4       105.1       102.4       42.0
+u_bank7   63.1          53.8          221.5       101.6       83.2        40.0
+========  ============  ============  ==========  ==========  ==========  ===========
+
+The banks' mean register arrival lies -10.8 to +1.1 ps from the top's
+(495.5 ps) at SS and -4.4 to +7.4 ps (333.1 ps) at FF in the flat run.
+Cells after the ECO: 93,638 (``make top-cell-classes``), of which 11,188
+hold repair cells, 705 input hold chains and 751 ECO cells.
+
+Global-route overflow
+---------------------
+
+Top-route-15 still overflows the adjusted capacity by 76 tracks on 69
+gcell edges, all horizontal: 44 at x = 120 to 160 um (the band over the
+first column's east half) and 32 at x = 560 to 580 um (the east strip's
+fill port). The router itself says that every such edge still has free
+tracks (``GRT-9010``): the overflow is into the 20% of each layer held
+back for detailed routing, which then routes with no violation. Counting
+the global route's guides that cross a vertical line through the band,
+in rows of 10.8 um (capacity 300 M2, 225 M4 and 135 M6 tracks a row,
+before the supply straps and the 20% held back):
+
+======  ==============  ==============  ==============
+line    M2 (max)        M4 (max)        M6 (max)
+======  ==============  ==============  ==============
+x=100   136             141             75
+x=150   222             194             130
+x=300   142             164             98
+======  ==============  ==============  ==============
+
+So the band's horizontal layers are fullest beside the first column,
+where the two response FIFOs' 3,555 entry registers (six entries of the
+two response words) stand in the band: the west strip is sized for them,
+but they are not fenced, and a fence in earlier trials (top-route-5)
+crowded the strip instead. The cause stands: the FIFOs' storage and the
+band's through traffic share the same 100 um of band. Not changed in
+this run; the layout goes to sign-off with it, as every earlier run
+routed clean.
