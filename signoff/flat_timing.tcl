@@ -98,8 +98,10 @@ proc read_parasitics {level file args} {
   }
 }
 
-# Worst slack of the paths through any of the pins; empty when none is constrained
+# Worst slack of the paths through any of the pins; empty when none is constrained.
+# The worst path's start and end go to ::last_path.
 proc worst_through {pins side} {
+  set ::last_path ""
   if {![llength $pins]} {
     return ""
   }
@@ -107,7 +109,9 @@ proc worst_through {pins side} {
   if {![llength $ends]} {
     return ""
   }
-  get_property [lindex $ends 0] slack
+  set end [lindex $ends 0]
+  set ::last_path "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+  get_property $end slack
 }
 
 # Clock arrival at a clock pin, midway between early and late
@@ -260,6 +264,7 @@ foreach side $sides {
 }
 note $header
 set port_failures {}
+set port_paths {}
 foreach bank $banks {
   set inputs [get_pins $bank/* -filter "direction == input && name != clk"]
   set outputs [get_pins $bank/* -filter "direction == output"]
@@ -268,6 +273,8 @@ foreach bank $banks {
     foreach direction {inputs outputs} {
       set slack [worst_through [set $direction] $side]
       append row [format " %10s" [format_slack $slack]]
+      lappend port_paths [format "%-8s %-5s %-7s %8s  %s" $bank [side_name $side] $direction \
+        [format_slack $slack] $::last_path]
       if {$slack ne "" && $slack < 0} {
         lappend port_failures "$bank [side_name $side] slack [format_slack $slack] ps through its $direction"
       }
@@ -275,6 +282,11 @@ foreach bank $banks {
   }
   note $row
 }
+# The worst path through each position's inputs and outputs, a line each, for the run records.
+set report [open $out/port_paths.txt w]
+puts $report [join $port_paths \n]
+close $report
+note "port paths: [llength $port_paths] worst paths in $out/port_paths.txt"
 foreach reason $port_failures {
   fail $reason
 }
