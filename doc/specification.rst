@@ -375,8 +375,8 @@ counts, without fill, tap and decap cells:
 level           plan     after synthesis  after layout  layout run
 ==============  =======  ===============  ============  ============
 l1d_bank, each  24,000   27,661           42,939        bank-route-2
-l1d, own cells  18,000   45,673           88,611        top-route-12
-all             210,000  about 267,000    432,123       both
+l1d, own cells  18,000   45,673           93,638        top-route-15
+all             210,000  about 267,000    437,150       both
 ==============  =======  ===============  ============  ============
 
 The bank is 15% over the plan after synthesis. Layout adds 15,000 cells
@@ -384,9 +384,11 @@ a bank, from the clock tree, hold repair and repair buffers; the bank's
 cells are not yet counted by class. The top's
 own logic is 2.5 times the plan after synthesis, mostly the two
 seven-entry response FIFOs with their gather registers and the
-registers of the request and fill buses. Layout adds 43,000 cells
-there: port buffers (2,998), column taps (5,048), repeaters and setup
-buffers on the band's long nets (22,877), the scan-enable tree (1,501),
-the clock tree (1,161) and hold cells (9,554), counted by
+registers of the request and fill buses. Layout adds 48,000 cells
+there (top-route-15): port buffers (2,998), column taps (5,048),
+repeaters and setup buffers on the band's long nets (24,425), the
+scan-enable tree (1,492), the clock tree (1,471), hold cells (11,893:
+705 input hold chains and 11,188 from hold repair) and 751 ECO cells,
+while repair rebuilt 607 cells of logic and removed 720, counted by
 ``make top-cell-classes``. The sizing parameter is already at the
 smallest accepted depth, and no logic was added to reach a size.
