@@ -10,9 +10,10 @@ the bank in another top.
 
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
-come from the final layouts of run top-route-8 (``l1d``) and run
+come from the final layouts of run top-route-15 (``l1d``) and run
 bank-route-2 (``l1d_bank``), and from the hand-off views written from
-them, unless a row says otherwise.
+them, unless a row says otherwise. A build from a clean checkout
+reproduces both layouts exactly (the same DEF files).
 
 Views
 -----
@@ -114,8 +115,8 @@ layer  width (um)                           pitch, each rail (um)               
 =====  ===================================  ==================================  ========================================================================================
 M9     2.0                                  10                                  vertical, the rails alternating every 5 um; VSS at x = 2.16 + 10k, VDD at x = 7.16 + 10k
 M8     2.0                                  10                                  horizontal, the rails alternating every 5 um
-M7     1.2 over the banks, 0.544 elsewhere  5.4 over the banks, 21.6 elsewhere  vertical
-M6     1.0 over the banks, 0.288 elsewhere  5.4 over the banks, 10.8 elsewhere  horizontal, lands on every bank M5 strap it crosses
+M7     0.544                                2.7 over the banks, 21.6 elsewhere  vertical
+M6     0.544 over banks, 0.288 elsewhere    2.7 over the banks, 10.8 elsewhere  horizontal, lands on every bank M5 strap it crosses
 M5     0.12                                 10.8                                the top's own rows only
 =====  ===================================  ==================================  ========================================================================================
 
@@ -155,16 +156,19 @@ corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
                                slew (ps)
 =======  ====================  ===================  ====================
-SS       487.4                 445.1 to 498.2       270.1
-TT       380.0                 351.0 to 392.6       not reported
-FF       323.2                 300.1 to 336.8       187.8
+SS       495.5                 452.4 to 502.9       286.6
+TT       389.1                 360.6 to 400.3       not reported
+FF       333.2                 306.5 to 346.5       203.4
 =======  ====================  ===================  ====================
 
-For the bank alone the mean register arrival is 213.1 ps at SS, 161.7 ps
-at TT and 134.7 ps at FF, and its views' clock tree path runs from 180.2
-to 216.6 ps at SS, 139.3 to 167.4 ps at TT and 115.4 to 142.7 ps at FF
-(run bank-route-2). In the top the eight bank clock pins stay within
-8.6 ps of each other at SS and 7.2 ps at FF, against a limit of 20 ps.
+For the bank alone the mean register arrival is 211.6 ps at SS, 160.8 ps
+at TT and 134.2 ps at FF, and its views' clock tree path runs from 179.5
+to 214.3 ps at SS, 138.7 to 167.5 ps at TT and 115.2 to 143.2 ps at FF
+(run bank-route-2, extracted with via resistance). In the top the eight
+bank clock pins stay within 12.1 ps of each other at SS and 11.7 ps at
+FF, against a limit of 20 ps. Timed flat, the banks' mean register
+arrival lies -10.8 to +1.1 ps from the top's at SS and -4.4 to +7.4 ps at
+FF.
 
 The port registers sit close to the mean arrival, which the budgets
 count from. The table gives their clock latency in the final layout.
@@ -173,8 +177,8 @@ count from. The table gives their clock latency in the final layout.
 corner   west (LSU) registers    east (L2)           offset from the mean
          (ps)                    registers (ps)      arrival (ps)
 =======  ======================  ==================  ======================
-SS       469.6 to 497.2          475.5 to 492.0      -17.8 to +9.8
-FF       312.4 to 329.6          311.8 to 332.2      -11.4 to +9.0
+SS       476.0 to 506.5          487.0 to 501.0      -19.5 to +11.0
+FF       325.8 to 345.0          317.8 to 336.8      -15.4 to +11.8
 =======  ======================  ==================  ======================
 
 Reset
@@ -239,7 +243,7 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_lsu_port0/skid_payload[586]$_DFF_P_/CLK`` in top-route-8), given to
+(``u_l2_port/g_stage[1].skid[471]$_DFF_P_/CLK`` in top-route-15), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register
@@ -268,9 +272,11 @@ The budgets assume the following of the LSU and the L2:
 - Inputs are driven as by a BUFx4_ASAP7_75t_R, and each output sees at
   most 5 fF.
 
-The margin on these paths is thin. The sign-off run of top-route-8 met
-setup at SS with +3.8 ps, on LSU inputs into the port registers, and
-hold at FF with +7.4 ps. A neighbour that takes more than its budget must
+The margin on these paths is thin. The sign-off timing of top-route-15
+met setup at SS with +11.1 ps (``lsu0_req_wdata[288]`` into the LSU
+port's head register), hold at FF with +4.7 ps (LSU write data into the
+same registers) and hold at SS with +12.3 ps (``l2_fill_kind[1]`` into
+the fill port). A neighbour that takes more than its budget must
 be met by a new budget and a new layout of ``l1d``.
 
 Bank budgets in another context

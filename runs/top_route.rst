@@ -467,7 +467,7 @@ netlists (``make scan-shift-top``): PASS, 16 chains, 103,989 bits
 compared after 14,710 shifts.
 
 Port budgets on wires, extraction with via resistance (top-route-14, -15)
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 The hold misses of top-route-12 and -13 at the LSU and L2 inputs had one
 cause in the flow, seen in a scratch session on top-route-13's routed
