@@ -222,19 +222,21 @@ There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,392
 cells) and a second top segment near the west edge to
 ``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting output only,
-so the data inverts at every cell. Lengths from the scan shift check of
-the final netlist of top-route-8:
+so the data inverts at every cell; chains 10, 11 and 13 end inverted.
+Lengths from the scan shift check of the final netlist of top-route-15
+(``make scan-shift-top`` in the clean-checkout sign-off):
 
 =======  ======  =======  ======  =======  ======  =======  ======
 chain    cells   chain    cells   chain    cells   chain    cells
 =======  ======  =======  ======  =======  ======  =======  ======
-0        5,980   4        6,239   8        6,386   12       7,349
-1        5,980   5        6,239   9        6,386   13       7,340
-2        5,972   6        6,234   10       6,383   14       7,330
-3        5,972   7        6,234   11       6,383   15       7,326
+0        5,980   4        6,240   8        6,388   12       7,348
+1        5,980   5        6,240   9        6,388   13       7,335
+2        5,972   6        6,234   10       6,383   14       7,332
+3        5,972   7        6,234   11       6,383   15       7,324
 =======  ======  =======  ======  =======  ======  =======  ======
 
-The longest chain needs 7,349 shifts, 73.5 us at 100 MHz. The scan ports
+The longest chain needs 7,348 shifts, 73.5 us at 100 MHz; the sixteen
+chains hold 103,733 scan cells. The scan ports
 have a 500 ps budget in the mission mode and 4.0 ns in the shift mode.
 
 Port budgets
