@@ -211,7 +211,8 @@ foreach net {VDD VSS} {
 # SCAN
 # Every flip-flop of the top is a scan cell, and chain 2b+c runs from
 # scan_in[2b+c] through top scan cells into scan_in[c] of bank b, whose
-# scan_out[c] reaches scan_out[2b+c]. Buffers that repair put on a chain
+# scan_out[c] returns through a second segment of top scan cells near the
+# west edge to scan_out[2b+c]. Buffers that repair put on a chain
 # are passed through, inverting ones too. Where a scan cell also drives a
 # long functional net, the next cell can hang deep in its repeater chain
 # (17 levels were seen), so the search goes 32 levels down.
@@ -300,11 +301,37 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
   incr chained $length
 
-  set output [[[dict get $banks $number] findITerm "scan_out\[$bank_chain\]"] getNet]
-  set ends [expr {$output eq "NULL" ? {} : [chain_sinks $output]}]
-  if {[llength $ends] != 1 || ![string match *dbBTerm* $ends] || [$ends getName] ne "scan_out\[$chain\]"} {
+  # The return segment, from the bank's scan_out to the port.
+  set net [[[dict get $banks $number] findITerm "scan_out\[$bank_chain\]"] getNet]
+  set tail 0
+  set ended ""
+  while {$net ne "NULL"} {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      fault "scan: chain $chain splits or ends $tail cells after its bank ([llength $sinks] scan sinks on [$net getName])"
+      break
+    }
+    set sink [lindex $sinks 0]
+    if {[string match *dbBTerm* $sink]} {
+      set ended [$sink getName]
+      break
+    }
+    set inst [$sink getInst]
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      fault "scan: chain $chain enters a second bank, [$inst getName]"
+      break
+    }
+    incr tail
+    set net [[$inst findITerm QN] getNet]
+    if {$tail > $scan_cells} {
+      fault "scan: chain $chain loops after its bank"
+      break
+    }
+  }
+  if {$ended ne "scan_out\[$chain\]"} {
     fault "scan: scan_out\[$bank_chain\] of [[dict get $banks $number] getName] does not reach scan_out\[$chain\]"
   }
+  incr chained $tail
 }
 if {$chained != $scan_cells} {
   fault "scan: the chains hold $chained of the $scan_cells scan cells"

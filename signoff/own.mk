@@ -149,9 +149,9 @@ xcheck-faults:
 	@echo "xcheck-faults: the missing reset found"
 
 # FLOORPLAN CHECK FAULTS
-# Outside CI and sign-off. Each floorplan check reads a copy of its placed DEF with one macro turned,
-# and the target passes only when both checks report it: the first data SRAM of the bank in S, and
-# u_bank0 of the top in FN.
+# Outside CI and sign-off. Each floorplan check reads a copy of its placed DEF with one fault, and the
+# target passes only when the checks report all three: the first data SRAM of the bank in S, u_bank0
+# of the top in FN, and the top's scan_out[0] cut from the port buffer that ends chain 0.
 FLOORPLAN_FAULT_BUILD := $(OWN_BUILD)/faults/floorplan
 
 .PHONY: floorplan-check-faults
@@ -181,7 +181,18 @@ floorplan-check-faults:
 	@grep -h "^FAULT\|^check_floorplan_top" $(FLOORPLAN_FAULT_BUILD)/top.log
 	@grep -q "^FAULT banks: u_bank0 is MY" $(FLOORPLAN_FAULT_BUILD)/top.log \
 	  || { echo "floorplan-check-faults: the top check failed for another cause"; exit 1; }
-	@echo "floorplan-check-faults: both faults found"
+	@echo "top floorplan check with scan_out[0] cut from its chain"
+	@sed 's/^\(    - scan_out\[0\] ( PIN scan_out\[0\] ) \)( [^ ]* Y ) /\1/' $(TOP_BUILD)/pnr/place.def > $(FLOORPLAN_FAULT_BUILD)/l1d_scan.def
+	@test $$(diff $(TOP_BUILD)/pnr/place.def $(FLOORPLAN_FAULT_BUILD)/l1d_scan.def | grep -c '^<') -eq 1 \
+	  || { echo "floorplan-check-faults: the scan_out[0] net was not found"; exit 1; }
+	@if TOP_DEF=$(FLOORPLAN_FAULT_BUILD)/l1d_scan.def BANK_LEF=$(TOP_BANK_LEF) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/check_floorplan_top.tcl > $(FLOORPLAN_FAULT_BUILD)/top_scan.log 2>&1; then \
+	  echo "floorplan-check-faults: the cut chain passed"; exit 1; \
+	fi
+	@grep -h "^FAULT\|^check_floorplan_top" $(FLOORPLAN_FAULT_BUILD)/top_scan.log
+	@grep -q "^FAULT scan: scan_out\[0\] of u_bank0 does not reach scan_out\[0\]" $(FLOORPLAN_FAULT_BUILD)/top_scan.log \
+	  || { echo "floorplan-check-faults: the top check failed for another cause"; exit 1; }
+	@echo "floorplan-check-faults: all three faults found"
 
 # STATIC DROP WITH THE BANKS' CURRENT SPREAD
 # The sign-off's drop run draws each bank's current from the middle of its strap pins. This check
