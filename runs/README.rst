@@ -242,11 +242,11 @@ macros.
      - top_route.rst
    * - top-route-15
      - l1d
-     - GDS (extraction with via resistance); flat timing; sign-off slack and electrical pass
+     - GDS (extraction with via resistance); flat timing; full sign-off in the clean-checkout make signoff of 0d55dd1 (27 checks pass, ir open, goals failed on die area)
      - +11.0 (flow); +11.1 (sign-off); +15.1 (flat)
      - 0
      - +4.7 (FF, flow); +4.7 (sign-off); +4.0 (flat)
      - 76
-     - 0 router violations
+     - sign-off drc and routing pass
      - 93,638 (cells)
      - top_route.rst
