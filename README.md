@@ -25,7 +25,8 @@ levels, which came out identical to runs bank-route-2 and top-route-15,
 and gave:
 
 - `l1d_bank`: **SIGNOFF PASS** (28 checks). Its release run
-  (`signoff run --release`) also passes: SIGNOFF PASS, 29 checks.
+  (`signoff run --release`, commit `20f35f6`, same layout) also passes:
+  SIGNOFF PASS, 29 checks.
 - `l1d`: **SIGNOFF FAIL** (27 checks pass; ir open; goals failed).
   ir stands on the pending list with a reason that starts with 'tool:':
   the command's drop run feeds each bank's current in at the middle of
@@ -37,14 +38,14 @@ and gave:
   325,100.17 um2 against at most 325,100 um2. That limit rounds down the
   outline at RTL freeze (602.640 x 539.460 um), which the die keeps; the
   item now stands in `signoff/pending` as a limit that misstates the
-  requirement, so a run at the current commit would end OPEN, not FAIL.
+  requirement; no run of the top has been made with that row.
 - Own checks: scan shift through every chain of both levels (16 chains,
   103,989 bits at the top), the four-state reset check, flat timing at
   all eight positions, SLVT share, the bank's floorplan check and the
   spread-current drop check pass. The top's floorplan check failed with
   17 faults: it had not been updated when the scan chains gained their
   return segment through top cells (see Weaknesses). It was fixed after
-  the run and passes on the same layout.
+  the run (commit `4953411`) and passes on the same clean build.
 
 The top's release run (`signoff run --release`) was not made: it fails by
 definition while an item is open, and a run of the top takes about two
@@ -184,7 +185,7 @@ and was not made. The verdicts above come from `make signoff` at commit
 `0d55dd1`; the commits after it change the top's floorplan check, the
 pending list, the records and the documents, and no RTL, constraint,
 flow script or layout. `make handoff` from the same clean checkout built
-every view (@@HANDOFF@@) from the layouts that the sign-off judged. CI
+every view (26 views with their manifest, in 7 min 48 s) from the layouts that the sign-off judged. CI
 (`bash .ci/run`) keeps its seven steps and passed in 8 min 45 s on a
 clean clone of commit `4953411`.
 
