@@ -186,8 +186,8 @@ and was not made. The verdicts above come from `make signoff` at commit
 pending list, the records and the documents, and no RTL, constraint,
 flow script or layout. `make handoff` from the same clean checkout built
 every view (26 views with their manifest, in 7 min 48 s) from the layouts that the sign-off judged. CI
-(`bash .ci/run`) keeps its seven steps and passed in 8 min 45 s on a
-clean clone of commit `4953411`.
+(`bash .ci/run`) keeps its seven steps and passed in 8 min 25 s on a
+clean clone of commit `6120d30`, the README's commit before this line.
 
 ## Using the repository
 
