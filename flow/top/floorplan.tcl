@@ -107,14 +107,14 @@ foreach side {west east} {
 
 # DIE AND CORE
 set pitch_x [snap_up [expr {$bank_width + $channel_width}] $placement_grid_x]
-set core_x0 $die_margin
-set core_y0 $die_margin
+set core_x0 $die_margin_x
+set core_y0 $die_margin_y
 set banks_x0 [expr {$core_x0 + $west_width}]
 set core_x1 [expr {$banks_x0 + ($bank_columns - 1) * $pitch_x + $bank_width + $east_width}]
 set core_x1 [snap_up $core_x1 $placement_grid_x]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $die_margin}]
-set die_y1 [expr {$core_y1 + $die_margin}]
+set die_x1 [expr {$core_x1 + $die_margin_x}]
+set die_y1 [expr {$core_y1 + $die_margin_y}]
 puts [format "die: %.3f x %.3f um" $die_x1 $die_y1]
 
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \

@@ -2,7 +2,8 @@
 set bank_master l1d_bank
 set bank_columns 4
 set channel_width 10.8                  ;# plain channel between bank columns, at most 12 um
-set die_margin 2.16                     ;# die edge to core
+set die_margin_x 2.16                   ;# die edge to core on the pin edges (west, east)
+set die_margin_y 1.08                   ;# die edge to core on the edges without pins (south, north): four rows
 set placement_grid_x 0.432              ;# sites (0.054) and the M3 and M5 tracks (0.036, 0.048) line up
 set placement_grid_y 0.54               ;# two rows
 set band_track_share 0.55               ;# share of the M4 and M6 tracks that the band's nets may fill
