@@ -10,7 +10,7 @@ the bank in another top.
 
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
-come from the final layouts of run top-route-15 (``l1d``) and run
+come from the final layouts of run top-route-16 (``l1d``) and run
 bank-route-2 (``l1d_bank``), and from the hand-off views written from
 them, unless a row says otherwise. A build from a clean checkout
 reproduces both layouts exactly (the same DEF files).
@@ -58,7 +58,7 @@ Outline and pins
 ========  ====================  ===========================================
 level     die (um)              orientation as delivered
 ========  ====================  ===========================================
-l1d       602.640 x 539.460     R0, LSU ports on the west edge, L2 on the east
+l1d       602.640 x 537.300     R0, LSU ports on the west edge, L2 on the east
 l1d_bank  123.336 x 190.620     R0, every signal pin on the north edge
 ========  ====================  ===========================================
 
@@ -68,19 +68,20 @@ layers M4 and M6, at the die edge. The north and south edges carry none.
 ==========================  =====  ======================  =============
 ports                       edge   y range (um)            layers
 ==========================  =====  ======================  =============
-``lsu*`` (1,750)            west   202.5 to 338.9          M4, M6
-``clk``                     west   269.71                  M6
-``rst_n``                   west   270.74                  M6
-``scan_en``                 west   272.84                  M4
-``scan_in``, ``scan_out``   west   192.4 to 347.1          M6 in, M4 out
-``l2_*`` (1,217)            east   192.8 to 346.7          M4, M6
+``lsu*`` (1,750)            west   201.4 to 337.8          M4, M6
+``clk``                     west   268.62                  M6
+``rst_n``                   west   269.65                  M6
+``scan_en``                 west   272.75                  M4
+``scan_in``, ``scan_out``   west   191.3 to 346.0          M6 in, M4 out
+``l2_*`` (1,217)            east   191.7 to 312.2          M4, M6
 ==========================  =====  ======================  =============
 
 The LSU pins lie in a window centred on the band of top logic, so the
 LSU should sit west of ``l1d`` at that height, and the L2 east of it.
 Every layer that the top uses, M1 to M9, is closed over its whole
 outline in the abstract. Nothing may be routed over ``l1d``. The core
-sits 2.16 um inside the die on every side.
+sits 2.16 um inside the die on the west and east edges, which hold the
+pins, and 1.08 um inside it on the south and north edges.
 
 Inside the top, the banks stand in two rows of four. Column c holds
 ``u_bank(2c)`` in the south row in R0 and ``u_bank(2c+1)`` in the north
@@ -89,10 +90,10 @@ row mirrored about the x axis, so every bank's pins face the band.
 ======  =============  ================  ================
 column  x origin (um)  south row y (um)  north row y (um)
 ======  =============  ================  ================
-0       46.656         2.160             346.680
-1       181.008        2.160             346.680
-2       315.360        2.160             346.680
-3       449.712        2.160             346.680
+0       46.656         1.080             345.600
+1       181.008        1.080             345.600
+2       315.360        1.080             345.600
+3       449.712        1.080             345.600
 ======  =============  ================  ================
 
 Columns are 11.02 um apart, a plain channel with no rows. Standard-cell
@@ -120,8 +121,8 @@ M6     0.544 over banks, 0.288 elsewhere    2.7 over the banks, 10.8 elsewhere  
 M5     0.12                                 10.8                                the top's own rows only
 =====  ===================================  ==================================  ========================================================================================
 
-The M9 straps are the supply pins of ``l1d``, each from y = 2.15 to
-537.31 um. Over the banks, M6 and M7 stay 1.5 um inside each bank's
+The M9 straps are the supply pins of ``l1d``, each from y = 1.07 to
+536.23 um. Over the banks, M6 and M7 stay 1.5 um inside each bank's
 outline, clear of its pins and of the channels. The cut pitch of the M6
 to M7 vias is 0.078 um and of the M8 to M9 vias 0.114 um, since the
 default via arrays break the kit's cut spacing rules.
@@ -131,7 +132,7 @@ height. It is fed through these straps alone.
 
 We assume bumps on a 50 um pitch for each rail, the VDD columns at
 x = 2.16 + 50k um and the VSS columns at x = 27.16 + 50k um, in ten rows
-at y = 44.73 + 50k um. Each bump is a 16 um pad that lands on the two
+at y = 43.65 + 50k um. Each bump is a 16 um pad that lands on the two
 straps of its rail under it (one at the die edges), at five points over
 12 um on each. The drop runs take the supply at those 1,200 points a rail
 (``signoff/l1d_bumps.toml``, written by ``make top-bumps``).
@@ -173,18 +174,18 @@ corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
                                slew (ps)
 =======  ====================  ===================  ====================
-SS       495.5                 452.4 to 502.9       286.6
-TT       389.1                 360.6 to 400.3       not reported
-FF       333.2                 306.5 to 346.5       203.4
+SS       456.8                 418.0 to 467.9       257.4
+TT       359.1                 333.5 to 371.2       not reported
+FF       308.3                 288.6 to 321.8       184.8
 =======  ====================  ===================  ====================
 
 For the bank alone the mean register arrival is 211.6 ps at SS, 160.8 ps
 at TT and 134.2 ps at FF, and its views' clock tree path runs from 179.5
 to 214.3 ps at SS, 138.7 to 167.5 ps at TT and 115.2 to 143.2 ps at FF
 (run bank-route-2, extracted with via resistance). In the top the eight
-bank clock pins stay within 12.1 ps of each other at SS and 11.7 ps at
+bank clock pins stay within 6.2 ps of each other at SS and 9.7 ps at
 FF, against a limit of 20 ps. Timed flat, the banks' mean register
-arrival lies -10.8 to +1.1 ps from the top's at SS and -4.4 to +7.4 ps at
+arrival lies -1.8 to +4.2 ps from the top's at SS and +2.2 to +11.5 ps at
 FF.
 
 The port registers sit close to the mean arrival, which the budgets
@@ -194,8 +195,8 @@ count from. The table gives their clock latency in the final layout.
 corner   west (LSU) registers    east (L2)           offset from the mean
          (ps)                    registers (ps)      arrival (ps)
 =======  ======================  ==================  ======================
-SS       476.0 to 506.5          487.0 to 501.0      -19.5 to +11.0
-FF       325.8 to 345.0          317.8 to 336.8      -15.4 to +11.8
+SS       438.1 to 464.9          451.7 to 467.0      -18.7 to +10.2
+FF       298.6 to 314.0          299.6 to 314.6      -9.7 to +6.3
 =======  ======================  ==================  ======================
 
 Reset
@@ -239,20 +240,20 @@ There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,392
 cells) and a second top segment near the west edge to
 ``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting output only,
-so the data inverts at every cell; chains 10, 11 and 13 end inverted.
-Lengths from the scan shift check of the final netlist of top-route-15
-(``make scan-shift-top`` in the clean-checkout sign-off):
+so the data inverts at every cell; chains 6 to 9 and 15 end with the
+data true, the others inverted. Lengths from the scan shift check of the
+final netlist of top-route-16 (``make scan-shift-top``):
 
 =======  ======  =======  ======  =======  ======  =======  ======
 chain    cells   chain    cells   chain    cells   chain    cells
 =======  ======  =======  ======  =======  ======  =======  ======
-0        5,980   4        6,240   8        6,388   12       7,348
-1        5,980   5        6,240   9        6,388   13       7,335
-2        5,972   6        6,234   10       6,383   14       7,332
-3        5,972   7        6,234   11       6,383   15       7,324
+0        5,973   4        6,253   8        6,406   12       7,369
+1        5,973   5        6,253   9        6,406   13       7,363
+2        5,967   6        6,228   10       6,371   14       7,307
+3        5,967   7        6,228   11       6,371   15       7,298
 =======  ======  =======  ======  =======  ======  =======  ======
 
-The longest chain needs 7,348 shifts, 73.5 us at 100 MHz; the sixteen
+The longest chain needs 7,369 shifts, 73.7 us at 100 MHz; the sixteen
 chains hold 103,733 scan cells. The scan ports
 have a 500 ps budget in the mission mode and 4.0 ns in the shift mode.
 
@@ -262,7 +263,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_l2_port/g_stage[1].skid[471]$_DFF_P_/CLK`` in top-route-15), given to
+(``u_rsp_gather/g_fifo[0].g_entry[0].held[351]$_DFF_P_/CLK`` in
+top-route-16), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register
@@ -291,11 +293,10 @@ The budgets assume the following of the LSU and the L2:
 - Inputs are driven as by a BUFx4_ASAP7_75t_R, and each output sees at
   most 5 fF.
 
-The margin on these paths is thin. The sign-off timing of top-route-15
-met setup at SS with +11.1 ps (``lsu0_req_wdata[288]`` into the LSU
-port's head register), hold at FF with +4.7 ps (LSU write data into the
-same registers) and hold at SS with +12.3 ps (``l2_fill_kind[1]`` into
-the fill port). A neighbour that takes more than its budget must
+The margin on these paths is thin. The sign-off timing of top-route-16
+met setup at SS with +11.6 ps (``lsu0_req_wdata[481]`` into the LSU
+port's head register) and hold at FF with +4.9 ps (``l2_fill_data[288]``
+into the fill port). A neighbour that takes more than its budget must
 be met by a new budget and a new layout of ``l1d``.
 
 Bank budgets in another context

@@ -365,6 +365,12 @@ l1d_bank   123.336 x 190.620     23,510       52.0% of the core
 l1d        602.640 x 539.460     325,100      band and strips set by routing
 =========  ====================  ===========  ==============================
 
+After freeze the top's die lost 1.08 um on its south and north edges,
+which carry no pins: the core keeps 2.16 um from the west and east edges,
+where the pins and their buffers stand, and four rows (1.08 um) from the
+other two. The die of run top-route-16 is 602.640 x 537.300 um
+(323,798 um2). The bank's die is unchanged.
+
 Sizes at ``MQ_DEPTH`` 8
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -375,8 +381,8 @@ counts, without fill, tap and decap cells:
 level           plan     after synthesis  after layout  layout run
 ==============  =======  ===============  ============  ============
 l1d_bank, each  24,000   27,661           42,939        bank-route-2
-l1d, own cells  18,000   45,673           93,638        top-route-15
-all             210,000  about 267,000    437,150       both
+l1d, own cells  18,000   45,673           91,570        top-route-16
+all             210,000  about 267,000    435,082       both
 ==============  =======  ===============  ============  ============
 
 The bank is 15% over the plan after synthesis. Layout adds 15,000 cells
@@ -384,11 +390,11 @@ a bank, from the clock tree, hold repair and repair buffers; the bank's
 cells are not yet counted by class. The top's
 own logic is 2.5 times the plan after synthesis, mostly the two
 seven-entry response FIFOs with their gather registers and the
-registers of the request and fill buses. Layout adds 48,000 cells
-there (top-route-15): port buffers (2,998), column taps (5,048),
-repeaters and setup buffers on the band's long nets (24,425), the
-scan-enable tree (1,492), the clock tree (1,471), hold cells (11,893:
-705 input hold chains and 11,188 from hold repair) and 751 ECO cells,
-while repair rebuilt 607 cells of logic and removed 720, counted by
+registers of the request and fill buses. Layout adds 46,000 cells
+there (top-route-16): port buffers (2,998), column taps (5,048),
+repeaters and setup buffers on the band's long nets (23,295), the
+scan-enable tree (1,426), the clock tree (1,532), hold cells (10,858:
+798 input hold chains and 10,060 from hold repair) and 861 ECO cells,
+while repair rebuilt 350 cells of logic and removed 471, counted by
 ``make top-cell-classes``. The sizing parameter is already at the
 smallest accepted depth, and no logic was added to reach a size.

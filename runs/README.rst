@@ -250,3 +250,13 @@ macros.
      - sign-off drc and routing pass
      - 93,638 (cells)
      - top_route.rst
+   * - top-route-16
+     - l1d
+     - GDS (die margin 1.08 um on the edges without pins, 602.640 x 537.300 um); flat timing; sign-off placement, power, electrical, parasitics, slack and clocks pass (--only); full sign-off in the clean-checkout make signoff of 764538c
+     - +11.1 (flow); +11.6 (sign-off); +8.5 (flat)
+     - 0
+     - +4.6 (FF, flow); +4.9 (sign-off); +5.0 (flat)
+     - 64
+     - 0 router violations
+     - 91,570 (cells)
+     - top_route.rst

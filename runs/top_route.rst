@@ -584,3 +584,56 @@ crowded the strip instead. The cause stands: the FIFOs' storage and the
 band's through traffic share the same 100 um of band. Not changed in
 this run; the layout goes to sign-off with it, as every earlier run
 routed clean.
+
+Die margin on the edges without pins (top-route-16)
+---------------------------------------------------
+
+The clean-checkout sign-off of top-route-15 failed the goal on
+``die_area_um2``: the die kept the outline at RTL freeze, 602.640 x
+539.460 um (325,100.17 um2), and the goal allows 325,100 um2. The core
+sat 2.16 um inside the die on every side, though only the west and east
+edges hold pins and their buffers. The south and north edges now keep
+four rows (1.08 um), and the west and east edges keep 2.16 um
+(``die_margin_x``, ``die_margin_y`` in ``flow/top/settings.tcl``). The
+die of top-route-16 (commit c18dff8, flow from the floorplan in about 8
+minutes on four threads) is 602.640 x 537.300 um, 323,798 um2; banks,
+band, strips and channels keep their sizes, and everything moves 1.08 um
+down. The bump feed points were written again from the new grid
+(``make top-bumps``).
+
+::
+
+  die: 602.640 x 537.300 um
+  OVERFLOW after repair: 64 tracks on 63 gcell edges
+  CLOCK SS banks: pin skew 6.2 ps (limit 20.0), bank registers at 461.3 ps (pins 257.4 + 203.9), top registers at 456.8 ps, difference +4.6 ps
+  CLOCK FF banks: pin skew 9.7 ps (limit 20.0), bank registers at 316.2 ps (pins 184.8 + 131.4), top registers at 308.3 ps, difference +8.0 ps
+  ECO 861 cells added, 1787 nets touched, 66 wires removed
+  ROUTE ECO 0 router violations
+  TIMING routed SS: setup WNS 11.1 ps, TNS 0.0 ps; hold WNS 14.9 ps, TNS 0.0 ps
+  TIMING routed FF: setup WNS 130.7 ps, TNS 0.0 ps; hold WNS 4.6 ps, TNS 0.0 ps
+
+The placement came out differently from top-route-15's, and so did the
+tree: the mean register arrival is 456.8 ps at SS (495.5 ps before) and
+308.3 ps at FF (333.2 ps). Global route left less overflow, 64 tracks on
+63 edges against 76 on 69, spread wider: 29 edges in the band over the
+first and second columns (x = 120 to 220 um) and 24 at the east strip's
+fence edge (x = 560 to 580 um). It is still over the adjusted capacity,
+with free tracks on every edge by the router's count, and detailed
+routing was clean.
+
+Before the full sign-off, a run of the sign-off command limited to
+placement, power, electrical, parasitics, slack, clocks, routing, goals
+and ir, on this layout (``--only``, a configuration copy pointing at the
+run's build), gave placement, power (3 of 3), electrical (13 of 13),
+parasitics and slack (36 of 36) passing: setup +11.6 ps at SS
+(``lsu0_req_wdata[481]`` into ``u_lsu_port0/head_payload[545]``), hold
++4.9 ps at FF (``l2_fill_data[288]`` into the fill port), both modes.
+The project's own checks on the same layout: scan shift through all 16
+chains (103,989 bits compared after 14,754 shifts), the floorplan check,
+SLVT share and flat timing pass. Flat timing at SS: setup +8.5 ps
+(``lsu0_req_wdata[481]``), hold +14.9 ps; at FF hold +5.0 ps; every
+position's ports positive, setup into the banks at least 20.9 ps
+(``u_bank6``), out of them 24.1 ps, hold in at least 69.4 ps and out
+41.2 ps at FF (``runs/flat_timing_top-route-16.txt``). The banks' mean
+register arrival lies -1.8 to +4.2 ps from the top's at SS and +2.2 to
++11.5 ps at FF. Cells after the ECO: 91,570 (93,638 in top-route-15).
