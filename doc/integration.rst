@@ -138,8 +138,8 @@ straps of its rail under it (one at the die edges), at five points over
 (``signoff/l1d_bumps.toml``, written by ``make top-bumps``).
 
 The specification gives each rail 3% of static drop: 1% to the bank and
-2% to the top. In the clean-checkout sign-off of top-route-15 (power run
-at the command's corner, the top 647.8 mW in all, each bank 75.9 mW):
+2% to the top. In the clean-checkout release run of top-route-16 (power
+run at the command's corner, the top 646.9 mW in all, each bank 75.9 mW):
 
 =====================================================  ==========  ==========
 drop                                                   VDD         VSS
@@ -147,6 +147,8 @@ drop                                                   VDD         VSS
 bank alone, its own run                                0.40%       0.37%
 top, each bank's current spread as its own run draws   0.99%       1.11%
 it (own check ``ir-spread``, worst position)
+top, worst node anywhere (``ir-spread``: VDD at a      1.23%       1.11%
+west-edge filler, VSS over ``u_bank4``)
 both levels at the worst position (``ir-spread``)      1.39%       1.48%
 top, the sign-off command's model (each bank's         1.43%       2.40%
 current at the middle of its strap pins)
@@ -348,5 +350,5 @@ taken again once better models are at hand.
   netlists together and are the better reference for the bank ports.
 - The SPEF files of all corners carry the platform's one RC model.
 - The top's drop run counts each bank by the power of the bank's own run
-  (75.88 mW in the clean-checkout sign-off of top-route-15) and assumes the bump
+  (75.88 mW in the clean-checkout release run of top-route-16) and assumes the bump
   pattern above.

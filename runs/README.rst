@@ -252,11 +252,11 @@ macros.
      - top_route.rst
    * - top-route-16
      - l1d
-     - GDS (die margin 1.08 um on the edges without pins, 602.640 x 537.300 um); flat timing; sign-off placement, power, electrical, parasitics, slack and clocks pass (--only); full sign-off in the clean-checkout make signoff of 764538c
+     - GDS (die margin 1.08 um on the edges without pins, 602.640 x 537.300 um); flat timing; full sign-off under the release bars in the clean-checkout make signoff of e06557f (29 checks pass, ir fails as an open tool row)
      - +11.1 (flow); +11.6 (sign-off); +8.5 (flat)
      - 0
      - +4.6 (FF, flow); +4.9 (sign-off); +5.0 (flat)
      - 64
-     - 0 router violations
+     - sign-off drc and routing pass
      - 91,570 (cells)
      - top_route.rst

@@ -637,3 +637,25 @@ position's ports positive, setup into the banks at least 20.9 ps
 41.2 ps at FF (``runs/flat_timing_top-route-16.txt``). The banks' mean
 register arrival lies -1.8 to +4.2 ps from the top's at SS and +2.2 to
 +11.5 ps at FF. Cells after the ECO: 91,570 (93,638 in top-route-15).
+
+The ir row was tried again first, with the command's current version
+(1.6d), on top-route-15's layout (``--only ir``): VDD 1.43%, VSS 2.3993%
+at ``u_bank1``, as before. On top-route-16 the limited run gave the same
+VSS figure at the same point of the bank, 1.08 um lower.
+
+Release run (clean checkout of e06557f)
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+e06557f with an empty build folder took 3 h 4 min. Both layouts came out
+identical to bank-route-2 and top-route-16 (same DEF files). ``l1d_bank``:
+SIGNOFF PASS, 29 checks (``runs/signoff_l1d_bank_release.txt``). ``l1d``:
+SIGNOFF FAIL, 29 checks pass and ir fails, which the pending list holds
+as a 'tool:' row and the release bars fail as open
+(``runs/signoff_l1d_release.txt``): setup +11.6 ps, hold +4.9 ps, power
+646.9 mW, die 323,798 um2 within its goal, drc, lvs and routing clean,
+the record check within 2% of ``runs/signoff.csv``. Every own check
+passed: floorplan checks of both levels, the four-state reset check,
+scan shift of both levels, SLVT share (top 22.2%, all 6.5%), flat timing
+and ir-spread (top 0.99% VDD and 1.11% VSS at the banks' positions,
+1.23% VDD at the worst top node; with the bank's own 1.39% and 1.48%).
