@@ -27,15 +27,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline was sized at RTL freeze from the starting utilization (specification, RTL freeze)
+# and stays fixed since, so that the top's floorplan and supply bumps keep their places.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set sites [expr {4 * int(ceil(sqrt($core_area / $core_aspect) / $site_width / 4))}]
-set rows [expr {2 * int(ceil($core_area / ($sites * $site_width) / $row_height / 2))}]
+lassign $frozen_die die_width die_height
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error "the frozen outline $frozen_die is not a whole number of sites and rows inside the core margin"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

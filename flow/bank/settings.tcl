@@ -1,7 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.52                ;# cells after scan insertion and macros, over the core
-set core_aspect [expr {195.0 / 125.0}]   ;# height over width, as planned
 set core_margin 1.08
+set frozen_die {123.336 190.620}         ;# outline at RTL freeze; the RTL changes after it keep it
 set macro_halo 2.16
 set tap_distance 25
 
