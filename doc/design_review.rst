@@ -158,7 +158,9 @@ otherwise.
      - The miss-queue threshold admitted three accesses more than the
        queue holds.
      - medium
-     - ``req_ready`` high only with at least five free entries.
+     - ``req_ready`` high only with at least four free entries beyond the
+       access in compare, which admits exactly as many accesses as the
+       queue holds.
      - bench run ``test=fills`` (miss queue full)
    * - M2
      - A single east register capped fills at a third of a line a clock,

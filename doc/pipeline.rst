@@ -160,10 +160,17 @@ Rules
   each of the 32 sets (32 cycles with ``req_ready`` low) and invalidates
   the slots that match, freeing their directory entries through the back
   pointers.
-- ``req_ready`` is high only while at least five miss-queue entries are
-  free, beyond one for an access in the compare stage: one for the access
-  in the request register, the two that may arrive after it falls, and
-  the one that a high ``req_ready`` admits. A replay reuses its own entry.
+- ``req_ready`` is registered from ``room``, which needs at least
+  ``ROOM_MIN`` = 4 free miss-queue entries beyond one for an access in the
+  compare stage. The router grants from its own copy of ``req_ready``, so
+  ``room`` decided in cycle t admits an access granted in t+2, which reads
+  its entry (``alloc_index``) in t+3 and allocates it at the end of its
+  compare in t+4. Four accesses can take an entry after cycle t without
+  being counted in it: those in compare in t+1 and t+2, the one in compare
+  in t+3 (whose entry ``alloc_index`` skips), and the granted access
+  itself. With ``MQ_DEPTH`` = 8 the last of them takes entry 7 when the
+  other seven are taken, so every entry can be allocated and none is
+  allocated twice. A replay reuses its own entry.
 
 Miss queue
 ----------

@@ -173,10 +173,13 @@ module bank_ctl
   end
 
   // REQUEST READY AND REPLAY WANT
-  // Five free entries cover the accesses in cycles 2 and 3, the two that may
-  // arrive after req_ready falls and the one it admits. The access in cycle
-  // 3 is counted as taken, since it allocates at this edge. Replays reuse
-  // their own entry.
+  // ROOM_MIN counts the accesses that can allocate after room is decided in
+  // cycle t and are not yet in free_count: the compares in t+1 and t+2, the
+  // one in compare when the access granted in t+2 reads alloc_index in t+3,
+  // and that access itself. The access in compare in t is counted as taken,
+  // since it allocates at this edge. Replays reuse their own entry.
+  localparam int ROOM_MIN = 4;
+
   logic [ENTRY_W:0]  free_after;
   logic              room;
   logic              slot_packet_pending;
@@ -184,7 +187,7 @@ module bank_ctl
   logic              hold;
 
   assign free_after = {1'b0, free_count} - (ENTRY_W+1)'(compare_valid);
-  assign room       = free_after >= (ENTRY_W+1)'(5);
+  assign room       = free_after >= (ENTRY_W+1)'(ROOM_MIN);
 
   assign slot_packet_pending  = (packet_fill & !fill_pinned & !fill_go) |
                                 (packet_walk & !walk_pinned & !walk_go);

@@ -6,6 +6,7 @@ module l1d_tb;
   import lsu_agent::*;
 
   localparam int RESET_MIN = 4;   // shortest reset that the cache accepts
+  localparam int MQ_DEPTH  = 8;   // miss-queue entries per bank
 
   // CLOCK AND RESET
   real  period_ns;
@@ -242,6 +243,28 @@ module l1d_tb;
     end
   endfunction
 
+  // MISS-QUEUE ENTRIES AT THE L2 PORT
+  // The L2 id of a read or store is {bank, entry}. An entry stays valid from
+  // its allocation until after its answer, so a request that finds all
+  // MQ_DEPTH entries of its bank outstanding at the L2 was allocated while
+  // every entry was valid.
+  int last_entry_sent[8];   // requests naming entry MQ_DEPTH-1, per bank
+
+  function automatic void watch_entries();
+    int bank;
+    int entry;
+    int open;
+    if (!powered || l2_req_valid !== 1'b1 || l2_req_ready !== 1'b1 || l2_req_kind > 2'd1) return;
+    bank  = l2_req_id[7:5];
+    entry = l2_req_id[4:0];
+    if (entry >= MQ_DEPTH) sb.error($sformatf("L2 request names entry %0d of bank %0d, beyond the %0d entries", entry, bank, MQ_DEPTH));
+    if (entry == MQ_DEPTH - 1) last_entry_sent[bank]++;
+    open = 0;
+    for (int e = 0; e < MQ_DEPTH; e++) if (l2.by_id[{3'(bank), 5'(e)}] != null) open++;
+    if (open >= MQ_DEPTH)
+      sb.error($sformatf("L2 request id %h allocated while all %0d entries of bank %0d were outstanding", l2_req_id, MQ_DEPTH, bank));
+  endfunction
+
   function automatic void engine();
     sb.cycle = cycle;
 
@@ -270,6 +293,7 @@ module l1d_tb;
     // a random power-up state they hold anything until then.
     lsu[0].step(lsu0_req_ready & powered, lsu0_rsp_valid & powered, lsu0_rsp_id, lsu0_rsp_store, lsu0_rsp_data);
     lsu[1].step(lsu1_req_ready & powered, lsu1_rsp_valid & powered, lsu1_rsp_id, 1'b0, lsu1_rsp_data);
+    watch_entries();
     l2.step(l2_fill_ready & powered, l2_req_valid & powered, l2_req_kind, l2_req_id, l2_req_asid, l2_req_addr,
             l2_req_wdata, l2_req_wmask);
     watch_acknowledgement();
@@ -609,6 +633,9 @@ module l1d_tb;
   function automatic void finish_test();
     sb.final_report();
     $display("configuration acknowledgements checked for latency %0d", ack_checks);
+    $display("miss-queue entry %0d named at the L2 in banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", MQ_DEPTH - 1,
+             last_entry_sent[0], last_entry_sent[1], last_entry_sent[2], last_entry_sent[3],
+             last_entry_sent[4], last_entry_sent[5], last_entry_sent[6], last_entry_sent[7]);
     $display("test %s seed %0d cycles %0d", test_name, seed, cycle);
     if (sb.errors > 0) begin
       $display("BENCH FAIL %0d check failures", sb.errors);
@@ -1664,9 +1691,9 @@ module l1d_tb;
       expect_reads(reads_before, 1, $sformatf("fill beside a pinned way %0d, pinning load in entry %0d", p, t / 4));
     end
 
-    // A burst of misses that the L2 holds takes entries 0 to 6 of bank 0, all
-    // that the free-entry rule of req_ready lets accesses reach. Afterwards a bank with three reads outstanding still has five
-    // entries free, so it takes a fourth miss at once.
+    // A burst of eight misses that the L2 holds takes every entry of bank 0.
+    // Afterwards a bank with three reads outstanding still has five entries
+    // free, so it takes a fourth miss at once.
     begin
       l2.hold_all = 1;
       for (int i = 0; i < 8; i++)
@@ -1683,6 +1710,190 @@ module l1d_tb;
       end
       l2.hold_all = 0;
       drain("held reads");
+    end
+
+    // Every entry of bank 0 outstanding. The L2 holds its answers, and at
+    // first its request port too, so all MQ_DEPTH entries are taken before
+    // any is sent. Ten misses on each port are more than the queue holds, so
+    // both request ports must stop until answers free entries. Each line is
+    // new and in its own set. The first round sends stores in port 0's
+    // first, fourth and ninth places, so two of them wait in the full queue.
+    // The second sends only loads until the queue is full, the densest
+    // stream, in which a ninth allocation would show. The router keeps the
+    // second cycle after a store empty, and a store third on port 0 puts
+    // that gap where room is decided, so the queue would stop at seven
+    // entries. The third sends port 0's stream alone, six loads and then
+    // stores in its seventh, eighth and ninth places, and port 1's misses
+    // once port 0's eighth access has left its port. The store that takes
+    // entry 7 is taken right behind another store, and the L2 must receive
+    // each store's own data and mask.
+    for (int round = 0; round < 3; round++) begin
+      lsu_op       ops[2][$];
+      lsu_op       order[$];
+      int          next[2];
+      int          responses[2];
+      longint      ready_again[2];
+      int          entry_count[MQ_DEPTH];
+      int          first_taken;
+      int          last_before;
+      int          taken_held;
+      int          accepted_held;
+      int          stopped;
+      int          total;
+      longint      released;
+      string       what;
+      string       entries;
+      l2_request   last_request;
+      string       named;
+
+      what = $sformatf("full queue, round %0d", round);
+      ops[0].delete();
+      ops[1].delete();
+      order.delete();
+      foreach (entry_count[e]) entry_count[e] = 0;
+      last_before = last_entry_sent[0];
+      first_taken = l2.taken.size();
+      for (int p = 0; p < 2; p++) responses[p] = lsu[p].rsp_count;
+
+      // misses with the L2 port stalled
+      l2.hold_all      = 1;
+      l2.req_ready_low = 1;
+      for (int i = 0; i < 10; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          mapping      page;
+          logic [47:0] va;
+          bit          store;
+          page  = new_page(asid_d, (2 * i + p) % 8);
+          va    = va_of(page, (2 * i + p) / 8, 0, (i + round) % 2);
+          store = p == 0 && (round == 0 ? (i == 0 || i == 3 || i == 8) : round == 1 ? (i == 5 || i == 8)
+                                                                          : (i >= 6 && i <= 8));
+          if (store) ops[p].push_back(lsu[0].push(random_store(asid_d, va, "store into a full queue")));
+          else if (round == 2 && p == 1) ops[p].push_back(new_load(p, asid_d, va, "load into a full queue"));
+          else ops[p].push_back(lsu[p].push(new_load(p, asid_d, va, "load into a full queue")));
+        end
+      end
+      // port 1 waits until port 0 takes its tenth access
+      if (round == 2) begin
+        for (int n = 0; n < 100 && !ops[0][9].accepted; n++) @(negedge clk);
+        foreach (ops[1][i]) void'(lsu[1].push(ops[1][i]));
+      end
+      cycles(40);
+
+      // queue sends with the answers still held
+      l2.req_ready_low = 0;
+      stopped = 0;
+      for (int n = 0; n < 40; n++) begin
+        @(negedge clk);
+        if (n >= 20 && lsu0_req_ready !== 1'b1 && lsu1_req_ready !== 1'b1) stopped++;
+      end
+      taken_held = 0;
+      for (int k = first_taken; k < l2.taken.size(); k++) begin
+        if (l2.taken[k].id[7:5] == 3'd0) begin
+          taken_held++;
+          if (l2.taken[k].id[4:0] < MQ_DEPTH) entry_count[l2.taken[k].id[4:0]]++;
+        end
+      end
+      accepted_held = 0;
+      foreach (ops[p, i]) if (ops[p][i].accepted) accepted_held++;
+      entries = "";
+      for (int e = 0; e < MQ_DEPTH; e++) begin
+        entries = {entries, $sformatf(" %0d", entry_count[e])};
+        if (entry_count[e] != 1)
+          sb.error($sformatf("%s: entry %0d of bank 0 named %0d times at the L2 with every answer held", what, e, entry_count[e]));
+      end
+      if (taken_held != MQ_DEPTH)
+        sb.error($sformatf("%s: %0d requests of bank 0 reached the L2 with every answer held, expected %0d", what, taken_held,
+                           MQ_DEPTH));
+      if (stopped != 20)
+        sb.error($sformatf("%s: a request port was ready in %0d of 20 cycles with all %0d entries outstanding", what,
+                           20 - stopped, MQ_DEPTH));
+
+      // answers released
+      released = cycle;
+      ready_again = '{-1, -1};
+      l2.hold_all = 0;
+      for (int n = 0; n < 3000; n++) begin
+        bit all_done;
+        @(negedge clk);
+        if (lsu0_req_ready === 1'b1 && ready_again[0] < 0) ready_again[0] = cycle;
+        if (lsu1_req_ready === 1'b1 && ready_again[1] < 0) ready_again[1] = cycle;
+        all_done = 1;
+        foreach (ops[p, i]) if (!ops[p][i].done) all_done = 0;
+        if (all_done) break;
+      end
+      foreach (ops[p, i]) wait_done(ops[p][i], what, 1);
+      drain(what);
+      for (int p = 0; p < 2; p++) begin
+        if (ready_again[p] < 0) sb.error($sformatf("%s: lsu%0d_req_ready did not rise after the answers", what, p));
+        if (lsu[p].rsp_count - responses[p] != ops[p].size())
+          sb.error($sformatf("%s: %0d responses on port %0d for %0d requests", what, lsu[p].rsp_count - responses[p], p,
+                             ops[p].size()));
+      end
+
+      // L2 request order
+      // The order between the two ports is free at the bank, so the requests
+      // are checked against the order in which each port's accesses were taken.
+      for (int k = first_taken; k < l2.taken.size(); k++) begin
+        l2_request r;
+        lsu_op     op;
+        bit        again;
+        r  = l2.taken[k];
+        op = r.store_op;
+        if (r.kind == READ)
+          foreach (ops[p, i])
+            if (!ops[p][i].store && ops[p][i].asid == r.asid && ops[p][i].va[47:7] == r.addr[41:1]) op = ops[p][i];
+        if (op == null) begin
+          sb.error($sformatf("%s: L2 request id %h va %h belongs to no access of the case", what, r.id, {r.addr, 6'b0}));
+          continue;
+        end
+        again = 0;
+        foreach (order[j]) if (order[j] == op) again = 1;
+        if (again) begin
+          sb.error($sformatf("%s: second L2 request, id %h in cycle %0d, for port %0d's access taken in cycle %0d", what, r.id,
+                             r.t_taken, op.port, op.t_accept));
+          continue;
+        end
+        order.push_back(op);
+        if (k - first_taken == MQ_DEPTH && r.t_taken <= released)
+          sb.error($sformatf("%s: request %0d reached the L2 in cycle %0d, before the answers were released in cycle %0d",
+                             what, MQ_DEPTH + 1, r.t_taken, released));
+      end
+      total = ops[0].size() + ops[1].size();
+      if (order.size() != total) sb.error($sformatf("%s: L2 requests for %0d of %0d accesses", what, order.size(), total));
+      next = '{0, 0};
+      foreach (order[k]) begin
+        int p;
+        p = order[k].port;
+        if (next[p] < ops[p].size() && order[k] != ops[p][next[p]])
+          sb.error($sformatf("%s: L2 request %0d is port %0d's access taken in cycle %0d, before its access taken in cycle %0d",
+                             what, k, p, order[k].t_accept, ops[p][next[p]].t_accept));
+        next[p]++;
+      end
+
+      $display("fills: %s: bank 0 took %0d of %0d accesses and sent %0d requests with the answers held (entries%s), request ports ready again %0d and %0d cycles after the release",
+               what, accepted_held, total, taken_held, entries, ready_again[0] - released, ready_again[1] - released);
+      $display("fills: %s: entry %0d of bank 0 named at the L2 %0d times, %0d in the test so far",
+               what, MQ_DEPTH - 1, last_entry_sent[0] - last_before, last_entry_sent[0]);
+      if (last_entry_sent[0] == last_before)
+        sb.error($sformatf("%s: entry %0d of bank 0 was never allocated (never named at the L2)", what, MQ_DEPTH - 1));
+
+      // store in entry 7
+      // Port 0's eighth access finds the other seven entries outstanding.
+      if (round == 2) begin
+        last_request = null;
+        for (int k = first_taken; k < l2.taken.size() && last_request == null; k++)
+          if (l2.taken[k].id == {3'd0, 5'(MQ_DEPTH - 1)}) last_request = l2.taken[k];
+        if (last_request == null) named = "no request";
+        else if (last_request.kind != STORE) named = "a read";
+        else if (last_request.store_op == null) named = "a store of no access";
+        else named = $sformatf("the store taken in cycle %0d", last_request.store_op.t_accept);
+        if (last_request == null || last_request.kind != STORE || last_request.store_op != ops[0][7])
+          sb.error($sformatf("%s: entry %0d of bank 0 first named by %s, not by port 0's store taken in cycle %0d", what,
+                             MQ_DEPTH - 1, named, ops[0][7].t_accept));
+        else
+          $display("fills: %s: entry %0d of bank 0 first named by port 0's store taken in cycle %0d, its store before taken in cycle %0d",
+                   what, MQ_DEPTH - 1, ops[0][7].t_accept, ops[0][6].t_accept);
+      end
     end
 
     // An evicted line's directory entry is freed through its back pointer.
