@@ -24,3 +24,14 @@ top-cell-classes:
 	@mkdir -p $(CELL_CLASSES_DIR) $(dir $(CELL_CLASSES_REPORT))
 	$(foreach stage,$(CELL_STAGES),$(call count_stage,$(stage)))
 	@cat $(CELL_CLASSES_REPORT)
+
+# The bank's instances by class at each stage DEF that exists.
+BANK_CELL_STAGES = $(foreach stage,floorplan:2_floorplan place:3_place cts:4_cts groute:5_1_groute final:final/l1d_bank, \
+  $(if $(wildcard $(BANK_BUILD)/$(word 2,$(subst :, ,$(stage))).def),$(word 1,$(subst :, ,$(stage)))=$(BANK_BUILD)/$(word 2,$(subst :, ,$(stage))).def))
+
+.PHONY: bank-cell-classes
+
+bank-cell-classes:
+	@test -n "$(strip $(BANK_CELL_STAGES))" || { echo "bank-cell-classes: no stage DEF in $(BANK_BUILD)"; exit 1; }
+	@mkdir -p $(BANK_BUILD)/reports
+	@python3 flow/bank/cell_classes.py $(BANK_CELL_STAGES) | tee $(BANK_BUILD)/reports/cell_classes.txt
