@@ -137,9 +137,11 @@ straps of its rail under it (one at the die edges), at five points over
 12 um on each. The drop runs take the supply at those 1,200 points a rail
 (``signoff/l1d_bumps.toml``, written by ``make top-bumps``).
 
-The specification gives each rail 3% of static drop: 1% to the bank and
-2% to the top. In the clean-checkout release run of top-route-16 (power
-run at the command's corner, the top 646.9 mW in all, each bank 75.9 mW):
+The specification gives each rail 3% of static drop: 0.45% to the bank
+and 2.55% to the top, a split taken from the sign-off command's own
+figures at each level (specification, Layers). In the clean-checkout
+release run of top-route-16 (power run at the command's corner, the top
+646.9 mW in all, each bank 75.9 mW):
 
 =====================================================  ==========  ==========
 drop                                                   VDD         VSS
@@ -154,8 +156,8 @@ top, the sign-off command's model (each bank's         1.43%       2.40%
 current at the middle of its strap pins)
 =====================================================  ==========  ==========
 
-The last row is open as a limitation of the command's model (README,
-Open). A chip grid that feeds ``l1d`` other than by these bumps must be
+The last row is the figure that sign-off judges against the top's
+share. A chip grid that feeds ``l1d`` other than by these bumps must be
 checked again with its own feed points.
 
 Clock

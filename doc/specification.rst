@@ -288,9 +288,17 @@ Layers
 Banks route signals on M1 to M5 and bring their supplies out as M5
 straps. The top routes on M1 to M7. M6 to M9 carry the top's grid, M8 and
 M9 power only. The top's grid is fed from bumps on M9 at a 50 um pitch
-for each rail. The static IR-drop limit of 3% is shared out as 1.0% in
-the bank and 2.0% in the top, taking 6 mW per data macro and 1.5 mW per
-tag or directory macro.
+for each rail. The static IR-drop limit of 3% per rail is shared out as
+0.45% in the bank and 2.55% in the top, taking 6 mW per data macro and
+1.5 mW per tag or directory macro.
+
+The split follows the drop that the sign-off command measures at each
+level. The bank's own run gives 0.40% on VDD and 0.37% on VSS
+(bank-route-2), so the bank keeps 0.45%. The top's run, which feeds each
+bank's current at the middle of the bank's M5 strap pins, gives 1.43% on
+VDD and 2.40% on VSS (release run of ``e06557f``, top-route-16). Under the
+command's model the two levels add to 1.83% and 2.77%, within the 3% of
+the requirements, and the top takes the 2.55% that the bank leaves.
 
 Power grid
 ~~~~~~~~~~
@@ -298,7 +306,7 @@ Power grid
 The banks draw 607 of the top's 649 mW in the power run of top-route-8
 (75.9 mW each), so the grid is sized for them. Each bank takes 108 mA per
 rail over 23,510 um2, 4.6 uA/um2, against 0.44 uA/um2 for the top's own
-cells in the band and strips. The top's share of 2.0% is 14 mV per rail.
+cells in the band and strips. The top's share of 2.55% is 18 mV per rail.
 A bump feeds 2,500 um2, 11.5 mA over a bank.
 
 Sign-off takes 0.38 ohm a square on M6 and 0.40 on M7 to M9. A layer's
@@ -307,8 +315,8 @@ straps of one rail then act as a sheet of R x pitch / width:
 =====  ======================  ======  =================================  ======
 layer  first grid, per rail    ohm/sq  grid now, per rail                 ohm/sq
 =====  ======================  ======  =================================  ======
-M6     0.288 um at 10.8 um     14.3    over the banks 1.0 um at 5.4 um    2.05
-M7     0.544 um at 21.6 um     15.9    over the banks 1.2 um at 5.4 um    1.80
+M6     0.288 um at 10.8 um     14.3    over the banks 0.544 um at 2.7 um  1.89
+M7     0.544 um at 21.6 um     15.9    over the banks 0.544 um at 2.7 um  1.99
 M8     1.6 um at 25 um         6.3     2.0 um at 10 um                    2.0
 M9     1.6 um at 50 um         12.5    2.0 um at 10 um                    2.0
 =====  ======================  ======  =================================  ======
@@ -325,13 +333,26 @@ M8 and M9 therefore use the widest strap that the rules allow (2.0 um),
 the two rails alternating every 5 um, so that each 16 um bump pad sits on
 two straps of its rail. Over the banks, where the top routes almost
 nothing on M6 and M7 (1.2 mm and 0.6 mm of 532 mm and 430 mm in
-top-route-8), a grid of the banks' own puts M6 at 1.0 um and M7 at 1.2 um
-on a 5.4 um pitch, and M6 lands on every bank M5 strap at each crossing.
+top-route-8), a grid of the banks' own puts M6 and M7 at 0.544 um on a
+2.7 um pitch, and M6 lands on every bank M5 strap at each crossing. A
+first version had 1.0 um and 1.2 um straps on a 5.4 um pitch. The rules'
+deck allows at most 0.64 um on M6 and M7 (the LEF gives no maximum), so
+since top-route-13 the straps are half as wide at half the pitch, with
+about the same sheet resistance (table).
 Those straps stay 1.5 um inside the bank's outline, clear of the bank's
 pins on the band edge and of the band's and channels' tracks. The band
 keeps the first grid's M6 and M7, since its own current density is a tenth
 of the banks'. On the layout of top-route-8 with this grid rebuilt, the
 spread-current check gave 1.38% on VDD and 1.59% on VSS.
+
+The sign-off command judges the drop of each level against its share.
+The own check ``ir-spread`` (``make ir-spread``) stays as the grid's
+design analysis, outside the verdict of ``make signoff``. It adds what
+the command's model leaves out: the command draws each bank's whole
+current at the middle of its strap pins, while ``ir-spread`` spreads it
+over every M4-M5 via of the bank's straps, as the bank's own drop run
+does, and so shows how the drop divides between the top's grid and the
+banks' straps at each position.
 
 Scan
 ----

@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 36000
 
+# The top's share of the 3% per rail, after the bank's 0.45%.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.55
 
 [routing]
 top_layer = "M7"

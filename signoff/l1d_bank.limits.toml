@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 48000
 
+# The bank's share of the 3% per rail: its measured 0.40% (VDD) with margin; the top takes the rest.
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.45
 
 [routing]
 top_layer = "M5"

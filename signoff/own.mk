@@ -202,7 +202,7 @@ IR_BUILD := $(OWN_BUILD)/ir
 IR_DEF ?= $(TOP_BUILD)/final/l1d.def
 IR_TOP_POWER ?= $(BUILD)/signoff/l1d/power/instances.tsv
 IR_BANK_RUN ?= $(BUILD)/signoff/l1d_bank
-IR_TOP_SHARE := 2.0
+IR_TOP_SHARE := 2.55
 IR_TOTAL_LIMIT := 3.0
 IR_FAULT ?=
 
