@@ -21,34 +21,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_32x46}]
 
 # PORT BUDGETS
-# The top takes 600 ps of every bank port cycle, counted from the mean clock arrival at the bank's registers.
+# scan_en is held at 0 above, so its budget stays at the first cut.
 source /opt/signoff/sdc.tcl
+source constraints/l1d_bank_budgets.tcl
 set outside [at_mean_arrival clk]
-
-# request ports
-set_input_delay {*}$outside -max 600 [get_ports {req_valid req_port req_replay req_p0_* req_p1_*}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_port req_replay req_p0_* req_p1_*}]
-set_output_delay {*}$outside -max 600 [get_ports {req_ready req_replay_want*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_ready req_replay_want*}]
-
-# response ports
-set_output_delay {*}$outside -max 600 [get_ports {rsp_*}]
-set_output_delay {*}$outside -min 0 [get_ports {rsp_*}]
-
-# fill ports
-set_input_delay {*}$outside -max 600 [get_ports {fill_valid fill_kind* fill_entry* fill_pa* fill_global fill_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_kind* fill_entry* fill_pa* fill_global fill_data*}]
-set_output_delay {*}$outside -max 600 [get_ports {fill_ready fill_walk_done}]
-set_output_delay {*}$outside -min 0 [get_ports {fill_ready fill_walk_done}]
-
-# miss request ports
-set_input_delay {*}$outside -max 600 [get_ports mreq_ready]
-set_input_delay {*}$outside -min 0 [get_ports mreq_ready]
-set_output_delay {*}$outside -max 600 [get_ports {mreq_valid mreq_store mreq_entry* mreq_asid* mreq_addr* mreq_wdata* mreq_wmask* mreq_drained}]
-set_output_delay {*}$outside -min 0 [get_ports {mreq_valid mreq_store mreq_entry* mreq_asid* mreq_addr* mreq_wdata* mreq_wmask* mreq_drained}]
-
-# reset and scan ports
-set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+foreach {direction max min ports} $port_budgets {
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}

@@ -307,28 +307,36 @@ Bank budgets in another context
 -------------------------------
 
 A bank port path is one cycle long and is split between the top and the
-bank, counted from the mean clock arrival at the bank's registers. In
-``l1d`` the bank is built to the first cut, 600 ps for the top and 0 for
-hold on every port. The flat run of each layout checks all eight
-positions. For another top the budgets are derived anew:
+bank, counted from the mean clock arrival at the bank's registers. The
+bank of ``l1d`` is built to budgets derived from the flat timing of
+``l1d`` itself (Manacor-L1 specification, Rebudget from the flat run):
+each of 24 port groups has the setup budget that the worst position's
+share asks, with the change of that share between two layouts as margin,
+and a hold budget from the nearest position's least delay. The store
+data of port 0 keeps the first cut's 600 ps for setup. The flat run of
+each layout checks all eight positions. For another top the budgets are
+derived anew:
 
 - Place and route the new top with the bank's abstract and its
-  balancing view, so that the banks' registers land with the top's.
-- Time both levels flat with every instance's parasitics, and run
-  ``make bank-budgets`` on those netlists (``BUDGET_TOP_NETLIST`` and the
-  related variables). It gives, for every port at each position, the
-  top's share of the path counted from the top's mean register arrival,
-  and for each of twenty port groups the worst position's share plus
-  20 ps of setup and 10 ps of hold margin.
+  balancing view, so that the banks' registers land with the top's, and
+  a second layout of the same netlists (another floorplan or seed), so
+  that the margins can be measured.
+- Time both levels flat with every instance's parasitics, for each of
+  the two layouts, and run ``make bank-budgets`` on the first with
+  ``BUDGET_COMPARE`` naming the second's budget folder
+  (``BUDGET_TOP_NETLIST`` and the related variables give the netlists
+  and parasitics). It gives, for every port at each position, the top's
+  share of the path, and for each group the worst position's share, its
+  margins and the budgets rounded outward to 5 ps.
 - A hold budget below 0 means that the top must add the delay at that
-  position, so it is entered as 0.
-- Write the budgets into the bank's constraints and signoff/l1d_bank.toml,
-  rebuild the bank, sign it off alone, and time both levels flat again.
-
-The derivation for ``l1d`` itself, and the bank trial at those budgets,
-are in the Manacor-L1 specification, section Rebudget from the flat run.
-The bank did not close at them (-60.7 ps on ``req_port``), so the first
-cut stays in force in ``l1d``.
+  position, so it is entered as 0. The hold budget is the top's own
+  least delay, so it holds in the shift mode too.
+- Write the budgets into ``constraints/l1d_bank_budgets.tcl``, which
+  both modes of the bank read, and into the port entries of the bank's
+  sign-off configuration; rebuild the bank, sign it off alone, and time
+  both levels flat again. A group that the bank cannot meet is fixed at
+  its cause in either level, or keeps a wider budget with the top's
+  share checked flat.
 
 Estimates
 ---------

@@ -195,65 +195,84 @@ end in the gather register.
 Rebudget from the flat run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The budgets were derived once from the flat timing of top-route-8, both
-levels' final netlists with every instance's parasitics
-(``make bank-budgets``, ``signoff/bank_budgets.tcl``). The share of a
-port is the port delay that gives the bank, timed alone under its own
-constraints, the same time at the port's first cell as the flat run
-gives there. Setup is taken at SS and hold at SS and FF, with each
-group's worst position. Each bus is split into its data and byte mask,
-its address and its control bits, since one budget per bus let the far
-positions' data bits set the budget of the control bits, whose paths in
-the bank are the long ones.
+The first cut is a guess. The budgets in force are derived from the flat
+timing of the released layouts, top-route-16 on bank-route-2, both
+levels' final netlists with every instance's parasitics (``make
+flat-timing``, ``make bank-budgets``, ``signoff/bank_budgets.tcl``). The
+share of a port is the port delay that gives the bank, timed alone under
+its own constraints, the same time at the port's first cell as the flat
+run gives there. It counts from the top's mean register arrival. Setup
+takes the worst position at SS, and hold the nearest position at SS and
+at FF. The groups and their ports are in the constraint set
+(``constraints/l1d_bank_budgets.tcl``), which both modes read.
 
-The top's tree of top-route-8 placed the banks' registers 10 to 19 ps
-before the top's, since it balanced the bank pins by the bank's latest,
-derated insertion. The tree now balances by the bank's mean register
-arrival (section Clocking), so the shares count from the top's mean
-register arrival, 487.4 ps at SS and 323.2 ps at FF. The margin is 20 ps
-on setup and 10 ps on hold, rounded outward to 5 ps. A hold share below
-zero means that the top must add the delay itself: the spec's rule that
-hold at the nearest positions is fixed in the top keeps such a budget at
-0, so the shared bank carries no padding for a position.
+Each bus is split into its data and byte mask, its address and its
+control bits, since one budget per bus let the far positions' data bits
+set the budget of the control bits. A group is split further where the
+top's worst port and the bank's worst path are different signals: the
+request select (the top's share was ``req_valid``, the bank's miss
+``req_port``), ``req_p0_store`` from the other port-0 controls,
+``rsp_store`` from the other response controls (the top's 775 ps share
+against the bank's worst on ``rsp_id``), and ``fill_valid`` from
+``fill_kind``.
 
-================  ==================================================  ===  ==================================  ==================================  ==================================  =======  =========  =========
-group             ports                                               dir  setup share, SS                     hold share, SS                      hold share, FF                      margin   derived    first cut
-================  ==================================================  ===  ==================================  ==================================  ==================================  =======  =========  =========
-req_p0_data       ``req_p0_wdata* req_p0_wmask*``                     in   701.0 (u_bank7, req_p0_wdata[479])  108.3 (u_bank1, req_p0_wdata[394])  49.3 (u_bank1, req_p0_wdata[394])   20 / 10  725 / 35   600 / 0
-req_p0_address    ``req_p0_asid* req_p0_line*``                       in   629.0 (u_bank7, req_p0_line[19])    108.2 (u_bank0, req_p0_line[5])     50.5 (u_bank0, req_p0_line[5])      20 / 10  650 / 40   600 / 0
-req_p0_control    ``req_p0_store req_p0_half req_p0_id*``             in   610.8 (u_bank6, req_p0_id[2])       111.1 (u_bank0, req_p0_id[7])       50.8 (u_bank0, req_p0_id[7])        20 / 10  635 / 40   600 / 0
-req_p1            ``req_p1_*``                                        in   660.2 (u_bank6, req_p1_asid[5])     145.7 (u_bank1, req_p1_asid[9])     69.8 (u_bank1, req_p1_asid[9])      20 / 10  685 / 55   600 / 0
-req_select        ``req_valid req_port``                              in   619.6 (u_bank1, req_valid)          194.8 (u_bank3, req_port)           100.6 (u_bank3, req_port)           20 / 10  640 / 90   600 / 0
-req_replay        ``req_replay``                                      in   561.9 (u_bank0)                     230.8 (u_bank3)                     113.5 (u_bank3)                     20 / 10  585 / 100  600 / 0
-req_ready         ``req_ready req_replay_want*``                      out  563.7 (u_bank7, req_ready)          45.1 (u_bank3, req_replay_want[0])  26.5 (u_bank3, req_replay_want[0])  20 / 10  585 / 15   600 / 0
-rsp_data          ``rsp_data*``                                       out  711.2 (u_bank7, rsp_data[361])      -19.8 (u_bank0, rsp_data[27])       -9.5 (u_bank0, rsp_data[27])        20 / 10  735 / -30  600 / 0
-rsp_control       ``rsp_valid rsp_store rsp_id*``                     out  743.3 (u_bank6, rsp_store)          18.5 (u_bank1, rsp_id[5])           13.8 (u_bank1, rsp_id[5])           20 / 10  765 / 0    600 / 0
-fill_data         ``fill_data*``                                      in   684.8 (u_bank1, fill_data[196])     127.3 (u_bank6, fill_data[59])      58.2 (u_bank7, fill_data[174])      20 / 10  705 / 45   600 / 0
-fill_address      ``fill_entry* fill_pa* fill_global``                in   647.9 (u_bank0, fill_entry[3])      112.9 (u_bank6, fill_pa[36])        54.9 (u_bank6, fill_pa[36])         20 / 10  670 / 40   600 / 0
-fill_control      ``fill_valid fill_kind*``                           in   558.8 (u_bank0, fill_valid)         119.0 (u_bank7, fill_kind[1])       59.1 (u_bank7, fill_kind[1])        20 / 10  580 / 45   600 / 0
-fill_ready        ``fill_ready fill_walk_done``                       out  678.1 (u_bank2, fill_ready)         21.9 (u_bank7, fill_walk_done)      0.2 (u_bank7, fill_walk_done)       20 / 10  700 / -10  600 / 0
-mreq_data         ``mreq_wdata* mreq_wmask*``                         out  431.2 (u_bank0, mreq_wdata[342])    -19.4 (u_bank3, mreq_wdata[375])    -21.2 (u_bank3, mreq_wdata[350])    20 / 10  455 / -35  600 / 0
-mreq_control      ``mreq_valid mreq_store mreq_entry* mreq_asid*``    out  656.4 (u_bank0, mreq_valid)         -10.8 (u_bank3, mreq_addr[11])      -14.2 (u_bank3, mreq_addr[11])      20 / 10  680 / -25  600 / 0
-                  ``mreq_addr* mreq_drained``
-mreq_ready        ``mreq_ready``                                      in   610.7 (u_bank1)                     149.3 (u_bank6)                     84.3 (u_bank3)                      20 / 10  635 / 70   600 / 0
-rst_n             ``rst_n``                                           in   550.9 (u_bank7)                     213.6 (u_bank3)                     103.4 (u_bank1)                     20 / 10  575 / 90   600 / 0
-scan_en           ``scan_en``                                         in   no constrained path                 no constrained path                 no constrained path                 none     600 / 0    600 / 0
-scan_in           ``scan_in*``                                        in   271.0 (u_bank1, scan_in[1])         85.7 (u_bank6, scan_in[0])          34.8 (u_bank6, scan_in[0])          20 / 10  295 / 20   600 / 0
-scan_out          ``scan_out*``                                       out  608.1 (u_bank6, scan_out[1])        -62.4 (u_bank0, scan_out[1])        -35.9 (u_bank0, scan_out[1])        20 / 10  630 / -75  600 / 0
-================  ==================================================  ===  ==================================  ==================================  ==================================  =======  =========  =========
+The margins come from the same flat run on top-route-15, a layout of the
+same netlists. The top's share of a group moved by up to 103 ps between
+the two (``rst_n``, and 70 ps on the port-0 store data), since the top
+pads and sizes its paths only as far as its own slack asks. Each group's
+setup margin is the change of its worst share between the two layouts,
+and at least 20 ps. Hold takes the same rule at SS and at FF, at least
+10 ps, and the smaller of the two shares less its margin. A hold budget
+below 0 stays at 0 and the top fixes hold at that position. The hold
+budget is the top's least delay, so the shift mode takes it too; a first
+trial that left the shift mode at 0 made the bank pad its inputs for
+shift alone (bank-rebudget-3). Budgets are rounded outward to 5 ps. In
+the table, times are in ps, "16 / 15" is the change of the setup share
+from top-route-15 to top-route-16, and budgets read setup / hold:
 
-Only ``scan_en`` keeps 600 ps and 0: it is held low by case analysis in
-the mission mode, so no path through it is timed flat. No other derived
-budget equals the first cut.
+==============  ===  ===================  =======  ======  ==================  ===========  =========  =========
+group           dir  setup share (worst)  16 / 15  margin  hold share SS / FF  margin       derived    applied
+==============  ===  ===================  =======  ======  ==================  ===========  =========  =========
+req_p0_data     in   759.7 (u_bank6)      +70.2    70.2    83.7 / 40.7         23.7 / 10.0  830 / 30   600 / 30
+req_p0_address  in   672.5 (u_bank7)      +48.2    48.2    101.4 / 47.5        12.6 / 10.0  725 / 35   725 / 35
+req_p0_store    in   518.9 (u_bank6)      -51.6    51.6    114.7 / 59.6        10.0 / 10.0  575 / 45   575 / 45
+req_p0_control  in   659.2 (u_bank7)      +18.3    20.0    123.9 / 60.6        10.0 / 10.0  680 / 50   680 / 50
+req_p1          in   698.9 (u_bank7)      +6.2     20.0    158.6 / 77.2        10.0 / 10.0  720 / 65   720 / 65
+req_valid       in   621.0 (u_bank6)      +9.6     20.0    217.7 / 115.5       21.5 / 14.0  645 / 100  645 / 100
+req_port        in   597.8 (u_bank6)      +16.4    20.0    202.7 / 105.8       12.1 / 10.0  620 / 95   620 / 95
+req_replay      in   606.8 (u_bank6)      +32.6    32.6    213.1 / 108.2       10.0 / 10.0  640 / 95   640 / 95
+req_ready       out  568.3 (u_bank7)      +30.6    30.6    23.3 / 7.8          10.0 / 10.0  600 / 0    600 / 0
+rsp_data        out  746.9 (u_bank6)      +20.1    20.1    -19.7 / -16.6       10.0 / 10.0  770 / 0    770 / 0
+rsp_store       out  775.4 (u_bank6)      +25.8    25.8    53.7 / 34.1         15.9 / 14.7  805 / 15   805 / 15
+rsp_control     out  672.6 (u_bank6)      +16.4    20.0    23.8 / 15.3         10.0 / 10.0  695 / 5    695 / 5
+fill_data       in   735.6 (u_bank1)      +45.2    45.2    148.8 / 69.6        14.3 / 11.5  785 / 55   785 / 55
+fill_address    in   722.8 (u_bank1)      +63.6    63.6    143.4 / 68.1        21.5 / 17.5  790 / 50   790 / 50
+fill_valid      in   592.7 (u_bank0)      +32.2    32.2    171.2 / 86.0        10.0 / 10.0  625 / 75   625 / 75
+fill_kind       in   541.7 (u_bank0)      +33.5    33.5    138.0 / 66.4        10.0 / 10.0  580 / 55   580 / 55
+fill_ready      out  658.7 (u_bank1)      -3.2     20.0    39.0 / -5.4         19.7 / 33.4  680 / 0    680 / 0
+mreq_data       out  391.4 (u_bank1)      -4.6     20.0    -13.3 / -12.1       10.0 / 10.0  415 / 0    415 / 0
+mreq_control    out  617.4 (u_bank3)      -0.4     20.0    -12.5 / -14.4       14.2 / 12.7  640 / 0    640 / 0
+mreq_ready      in   592.2 (u_bank2)      +19.2    20.0    168.4 / 80.9        10.0 / 10.0  615 / 70   615 / 70
+rst_n           in   490.3 (u_bank6)      -102.7   102.7   160.4 / 76.8        62.6 / 30.8  595 / 45   595 / 45
+scan_en         in   none                 -        -       -                   -            -          600 / 0
+scan_in         in   251.8 (u_bank1)      -26.0    26.0    87.8 / 33.4         10.0 / 10.0  280 / 20   280 / 20
+scan_out        out  572.7 (u_bank6)      +69.0    69.0    -47.9 / -30.2       10.0 / 10.0  645 / 0    645 / 0
+==============  ===  ===================  =======  ======  ==================  ===========  =========  =========
 
-The bank does not close at these budgets yet. Rebuilt with them (and the
-negative hold budgets at 0), the bank's flow ended at -60.7 ps at SS on
-``req_port`` into the request registers (run bank-rebudget-2), where the
-first cut left +14 ps. The request select's share is mostly the
-router's logic in the top, not wire, and the bank's path from
-``req_port`` fans out to the whole request register. The first cut
-stays in force, and the flat run of each layout remains the check that
-every position meets timing.
+The first cut gave every group 600 / 0. Every derived budget is applied
+but the setup budget of the port-0 store data. Its window is the
+narrowest: the top takes up to 760 ps at ``u_bank6`` and its share moved
+70 ps between two layouts, while the nearest position delays the data by
+only 41 ps at FF. The store data registers sit behind the store-buffer
+clock gates, 30 to 40 ps apart from the reference register at SS once
+derates count, so at 830 ps the bank has about 70 ps at SS from the port
+to the register and needs about 25 ps at FF for hold with the flow's
+12 ps hold margin. Three bank runs at 830 ps ended at -124.8 ps
+(bank-rebudget-3, shift-mode padding), -71.1 ps (bank-rebudget-4, one hold
+margin for both corners) and -38.0 ps (bank-rebudget-5), each on the hold
+cells that the data path needs at FF. The group keeps the first cut's
+600 ps for setup with the derived 30 ps for hold, and the flat run of
+each layout remains the check that every position meets timing.
 
 Floorplan
 ---------
@@ -390,7 +409,11 @@ After freeze the top's die lost 1.08 um on its south and north edges,
 which carry no pins: the core keeps 2.16 um from the west and east edges,
 where the pins and their buffers stand, and four rows (1.08 um) from the
 other two. The die of run top-route-16 is 602.640 x 537.300 um
-(323,798 um2). The bank's die is unchanged.
+(323,798 um2). The bank's die is unchanged: the bank flow takes the
+outline at freeze as given, since a later RTL or constraint change moves
+the synthesized area, and the outline computed from it by a row or a few
+sites (the miss-queue change gave 123.120 x 191.160 um, over the die-area
+goal).
 
 Sizes at ``MQ_DEPTH`` 8
 ~~~~~~~~~~~~~~~~~~~~~~~

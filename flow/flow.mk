@@ -4,6 +4,7 @@ BANK_RTL ?= $(addprefix rtl/,l1d_pkg.sv l1d_sram_data.sv l1d_sram_tag.sv l1d_clo
 BANK_PARAMETERS ?=
 BANK_SDC := constraints/l1d_bank_func.sdc
 BANK_SHIFT_SDC := constraints/l1d_bank_shift.sdc
+BANK_BUDGETS := constraints/l1d_bank_budgets.tcl
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-equivalence bank-check bank-early bank-image
 .PHONY: bank-cts bank-groute bank-route bank-final bank-gds bank-views bank-signoff
@@ -60,7 +61,7 @@ export BANK_SHIFT_SDC
 
 # SYNTHESIS
 $(BANK_BUILD)/synth.hash: FORCE
-	$(call input_hash,$@,$(BANK_RTL) $(BANK_SDC) $(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(BANK_PARAMETERS))
+	$(call input_hash,$@,$(BANK_RTL) $(BANK_SDC) $(BANK_BUDGETS) $(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(BANK_PARAMETERS))
 
 $(BANK_BUILD)/synth.stamp: $(BANK_BUILD)/synth.hash
 	$(call synthesize,l1d_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_BUILD)/synth,,$(BANK_PARAMETERS))
@@ -71,7 +72,7 @@ $(BANK_BUILD)/synth.stamp: $(BANK_BUILD)/synth.hash
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) $(addprefix flow/bank/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 
 $(BANK_BUILD)/floorplan.hash: $(BANK_BUILD)/synth.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/synth/l1d_bank.v $(BANK_SDC) $(FLOORPLAN_SCRIPTS),$(PNR) $(THREADS))
+	$(call input_hash,$@,$(BANK_BUILD)/synth/l1d_bank.v $(BANK_SDC) $(BANK_BUDGETS) $(FLOORPLAN_SCRIPTS),$(PNR) $(THREADS))
 
 $(BANK_BUILD)/floorplan.stamp: $(BANK_BUILD)/floorplan.hash
 	$(call layout,flow/bank/floorplan.tcl,$(BANK_BUILD)/logs/2_floorplan.log)
@@ -83,7 +84,7 @@ $(BANK_BUILD)/floorplan.stamp: $(BANK_BUILD)/floorplan.hash
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) $(addprefix flow/bank/,place.tcl scan_stitch.tcl checks.tcl)
 
 $(BANK_BUILD)/place.hash: $(BANK_BUILD)/floorplan.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(PLACE_SCRIPTS),$(PNR) $(THREADS))
+	$(call input_hash,$@,$(BANK_BUILD)/2_floorplan.odb $(BANK_SDC) $(BANK_BUDGETS) $(PLACE_SCRIPTS),$(PNR) $(THREADS))
 
 $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/place.hash
 	$(call layout,flow/bank/place.tcl,$(BANK_BUILD)/logs/3_place.log)
@@ -96,7 +97,7 @@ $(BANK_BUILD)/place.stamp: $(BANK_BUILD)/place.hash
 CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/cts.tcl flow/bank/clock_report.tcl
 
 $(BANK_BUILD)/cts.hash: $(BANK_BUILD)/place.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(BANK_SHIFT_SDC) $(CTS_SCRIPTS),$(PNR) $(THREADS))
+	$(call input_hash,$@,$(BANK_BUILD)/3_place.odb $(BANK_SDC) $(BANK_BUDGETS) $(BANK_SHIFT_SDC) $(CTS_SCRIPTS),$(PNR) $(THREADS))
 
 $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/cts.hash
 	$(call layout,flow/bank/cts.tcl,$(BANK_BUILD)/logs/4_cts.log)
@@ -109,7 +110,7 @@ $(BANK_BUILD)/cts.stamp: $(BANK_BUILD)/cts.hash
 GROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/groute.tcl flow/bank/clock_report.tcl
 
 $(BANK_BUILD)/groute.hash: $(BANK_BUILD)/cts.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/4_cts.odb $(BANK_SDC) $(BANK_SHIFT_SDC) $(GROUTE_SCRIPTS),$(PNR) $(THREADS))
+	$(call input_hash,$@,$(BANK_BUILD)/4_cts.odb $(BANK_SDC) $(BANK_BUDGETS) $(BANK_SHIFT_SDC) $(GROUTE_SCRIPTS),$(PNR) $(THREADS))
 
 $(BANK_BUILD)/groute.stamp: $(BANK_BUILD)/groute.hash
 	$(call layout,flow/bank/groute.tcl,$(BANK_BUILD)/logs/5_1_groute.log)
@@ -120,7 +121,7 @@ $(BANK_BUILD)/groute.stamp: $(BANK_BUILD)/groute.hash
 ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/route.tcl
 
 $(BANK_BUILD)/route.hash: $(BANK_BUILD)/groute.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/5_1_groute.odb $(BANK_SDC) $(ROUTE_SCRIPTS),$(PNR) $(THREADS))
+	$(call input_hash,$@,$(BANK_BUILD)/5_1_groute.odb $(BANK_SDC) $(BANK_BUDGETS) $(ROUTE_SCRIPTS),$(PNR) $(THREADS))
 
 $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/route.hash
 	$(call layout,flow/bank/route.tcl,$(BANK_BUILD)/logs/5_2_route.log)
@@ -131,7 +132,7 @@ $(BANK_BUILD)/route.stamp: $(BANK_BUILD)/route.hash
 FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/bank/final.tcl flow/bank/clock_report.tcl flow/extraction.tcl flow/extract_def.tcl
 
 $(BANK_BUILD)/final.hash: $(BANK_BUILD)/route.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/5_2_route.odb $(BANK_SDC) $(FINAL_SCRIPTS),$(PNR))
+	$(call input_hash,$@,$(BANK_BUILD)/5_2_route.odb $(BANK_SDC) $(BANK_BUDGETS) $(FINAL_SCRIPTS),$(PNR))
 
 $(BANK_BUILD)/final.stamp: $(BANK_BUILD)/final.hash
 	$(call layout,flow/bank/final.tcl,$(BANK_BUILD)/logs/6_final.log)
@@ -160,7 +161,7 @@ $(BANK_BUILD)/gds.stamp: $(BANK_BUILD)/gds.hash
 VIEW_CORNERS := SS TT FF
 
 $(BANK_BUILD)/views.hash: $(BANK_BUILD)/final.stamp FORCE
-	$(call input_hash,$@,$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/final/l1d_bank.spef $(BANK_SDC) $(FLOW_SCRIPTS) flow/bank/views.tcl,$(PNR) $(VIEW_CORNERS))
+	$(call input_hash,$@,$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/final/l1d_bank.spef $(BANK_SDC) $(BANK_BUDGETS) $(FLOW_SCRIPTS) flow/bank/views.tcl,$(PNR) $(VIEW_CORNERS))
 
 $(BANK_BUILD)/views.stamp: $(BANK_BUILD)/views.hash $(foreach corner,$(VIEW_CORNERS),$(BANK_BUILD)/views/view_$(corner).done)
 	@cp $< $@

@@ -180,7 +180,7 @@ $(TOP_HANDOFF_SPEFS): $(HANDOFF)/spef/l1d_%.spef: $(HANDOFF_WORK)/spef_l1d_%.has
 # session of their own and compared with the committed file as read on the same layout.
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_l1d_bank_$(mode).hash): \
   $(HANDOFF_WORK)/sdc_l1d_bank_%.hash: $(HANDOFF_WORK)/bank_db.hash FORCE
-	$(call input_hash,$@,$< $(BANK_SDC:_func.sdc=_$*.sdc) $(FLOW_SCRIPTS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl,$(PNR))
+	$(call input_hash,$@,$< $(BANK_SDC:_func.sdc=_$*.sdc) $(BANK_BUDGETS) $(FLOW_SCRIPTS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl,$(PNR))
 
 $(BANK_HANDOFF_SDCS): private export SDC_SETUP = flow/bank/setup.tcl
 $(BANK_HANDOFF_SDCS): private export SDC_DB = $(BANK_FINAL_DB)

@@ -137,5 +137,143 @@ The bank's mutant draw of the sign-off command (the recorded draw, numbers uncha
 Caught now
 ~~~~~~~~~~
 
+- **22** and **91** (entry 7 of the miss queue): entry 7 was unreachable, and the rule that
+  kept it so was a defect, since each bank then had 7 usable entries. ``room`` now asks for
+  ``ROOM_MIN`` = 4 free entries beyond the access in compare, counted as in the record of 22
+  above (specification, Bank pipeline), so all eight can be allocated. A new case at the end
+  of ``test_fills`` fills all eight entries of bank 0 three times with the L2's answers held
+  and its request port low: exactly eight requests reach the L2, naming entries 0 to 7 once
+  each, both ``lsu*_req_ready`` stay low for 20 of 20 cycles and rise after the release, the
+  ninth request follows the release, every access is answered once, and each port's requests
+  reach the L2 in the order that port's accesses were taken. A coverage point counts requests
+  that name entry 7 (6 in bank 0 over the run) and fails at 0, and a request that finds all
+  eight entries of its bank outstanding fails. In the third round a store takes entry 7 right
+  after another store. Mutant 22 sends that store with its predecessor's data and mask ("L2
+  store ... matches no store taken from the LSU"), mutant 91 sends a second L2 request for one
+  access; both are caught in ``test=fills,seed=1``. With ``ROOM_MIN`` at 5 the coverage
+  point fails; at 3, 10 of the 12 runs fail (L2 id reused, the full-queue check). Hit latency
+  (7), fill latency (5), hits per clock (2) and fill lines per clock (0.5) are unchanged
+  (sign-off bench of the bank). Bank draw 28 of 30, control 17 of 20.
+
 - **23** (bit 6 of ``~onehot`` inverted in the ``dir_invalidate`` clear of ``u_tag.valid_next``, i.e. set 1 way 2): an alias fill that should invalidate slot (set 1, way 2) leaves it valid (and any other ``dir_invalidate`` clears that slot). New case at the end of ``test_fills``: four lines fill set 1 of bank 0, the one in way 2 is loaded under another name, a store goes through that name, and a load through the old name must miss and return the store's bytes while the other three hit. The mutant returns stale data (``CHECK FAIL ... returned data that no legal order explains``) and sends no read. Caught in ``test=fills,seed=1``.
 - **96** (``u_queue.marks_left_sent`` inverted): after a queued entry leaves, ``mreq_drained`` drops for a cycle at every later unmarked send, which drops ``ack_hold`` three cycles later and lets the bank's later misses into the request chain ahead of the acknowledgement, so a bank that keeps sending keeps the acknowledgement back. New latency bound in doc/interface.rst (Configuration packets, Acknowledgement latency), checked by a monitor in ``l1d_tb`` on every packet that meets its conditions, plus a directed case in ``test_config`` (misses into bank 0 around a flush or an invalidate, 20 cases). The mutant exceeds the bound in 12 of the 16 flush cases (e.g. offered 31 cycles after the packet against a limit of 13). Caught in ``test=config,seed=1`` and ``seed=2``.
+
+Rebudget applied, runs bank-rebudget-3 to bank-rebudget-6 and bank-route-3
+--------------------------------------------------------------------------
+
+The budgets were derived again from the flat run of the released layouts
+(top-route-16 on bank-route-2), with the groups split where the top's
+worst port and the bank's worst path differ and each group's margin taken
+from the change of its share against top-route-15 (specification,
+Rebudget from the flat run). The same runs carry the miss-queue change
+(``ROOM_MIN`` = 4, every entry reachable). Each run went from synthesis
+to GDS on four threads in about ten minutes, in a build folder of its
+own. Timing is the flow's, after extraction:
+
+===============  =========================================  ==============  =========  =======  ==========
+run              change                                     SS setup        FF hold    cells    hold cells
+===============  =========================================  ==============  =========  =======  ==========
+bank-route-2     first cut, 600 / 0 on every port           +21.7 (sign-    +8.8       42,939   9,537
+                                                            off)
+bank-rebudget-3  derived set, shift mode at 0 least delay   -124.8          +8.5       45,945   12,956
+bank-rebudget-4  shift mode takes the hold budgets          -71.1           +9.1       41,860   8,212
+bank-rebudget-5  hold margin by corner                      -38.0           +10.1      41,830   8,512
+bank-rebudget-6  port-0 store data at 600 ps for setup      +26.6           +6.0       41,354   7,656
+bank-route-3     outline at freeze kept                     +30.9           +10.2      41,035   7,207
+===============  =========================================  ==============  =========  =======  ==========
+
+In bank-rebudget-3 the shift constraints still gave every input a least
+delay of 0, while the mission mode now gave 15 to 100 ps. The shift-mode
+hold repair padded the fill and store data inputs for shift alone
+(4,859 hold buffers at global route on ``beat0``, ``beat1``, ``wdata``),
+and those buffers then cost the mission mode's setup at 830 and 785 ps.
+The hold budget is the top's own least delay, which does not change with
+the mode, so from bank-rebudget-4 on both modes read one budget table.
+
+The worst path of bank-rebudget-4 and -5 was always the port-0 store data
+into the store buffers (``req_p0_wdata[388]`` to ``u_in/wdata1[388]``,
+-62.8 ps at SS in bank-rebudget-4). The buffers are clocked behind their
+clock gates; at SS their clock pin came 39 ps after the reference
+register's once the late and early derates were counted, and setup and
+the 30 ps uncertainty left the path from the port 72.6 ps. At FF the same
+data needed 27 ps from the port for hold, 39 ps with the flow's 12 ps
+margin, and the hold buffers that give it cost about 80 ps at SS. A
+single hold margin for both corners (23.7 ps, the change at SS) had made
+the budget 15 ps; taken by corner it is 30 ps (bank-rebudget-5), which
+took one hold buffer off most store-data paths and left -38.0 ps on
+``wmask1``. The group then
+kept the first cut's setup budget (bank-rebudget-6), and every other
+group closed at its derived budget.
+
+bank-rebudget-6 also showed that the outline moved: the floorplan sized
+the die from the synthesized area, and the miss-queue change made it
+123.120 x 191.160 um (23,536 um2, over the goal of 23,511 um2). The bank
+flow now keeps the outline at RTL freeze, 123.336 x 190.620 um, which
+gives 51.9% starting utilization (bank-route-3).
+
+Port groups of the bank alone, worst slack at the budgets of each run
+(bank-rebudget-5 at 830 ps for the port-0 store data, bank-route-3 at
+600 ps; setup at SS, hold at FF, in ps, timed on the final layouts):
+
+==============  ============  =================  ==============  ================  =============
+group           setup budget  setup, rebudget-5  setup, route-3  hold, rebudget-5  hold, route-3
+==============  ============  =================  ==============  ================  =============
+req_p0_data     600           -29.0              +91.5           +9.0              +12.0
+req_p0_address  725           +47.6              +29.3           +34.5             +32.3
+req_p0_store    575           +79.0              +77.6           +78.2             +51.4
+req_p0_control  680           +106.2             +76.6           +42.9             +50.7
+req_p1          720           +34.4              +43.9           +55.7             +46.4
+req_valid       645           +47.6              +58.9           +112.5            +94.7
+req_port        620           +41.1              +60.4           +103.8            +101.5
+req_replay      640           +40.6              +40.0           +94.0             +96.6
+req_ready       600           +89.6              +83.5           +83.7             +87.0
+rsp_data        770           +9.4               +29.3           +25.1             +33.6
+rsp_store       805           +50.2              +36.4           +34.7             +43.6
+rsp_control     695           +71.2              +64.1           +36.9             +56.5
+fill_data       785           +31.6              +37.9           +23.6             +28.5
+fill_address    790           +11.7              +44.0           +31.9             +25.1
+fill_valid      625           +37.4              +38.2           +91.1             +85.1
+fill_kind       580           +39.8              +54.3           +62.1             +57.7
+fill_ready      680           +95.6              +79.9           +46.6             +45.7
+mreq_ready      615           +44.7              +44.2           +87.3             +66.6
+mreq_data       415           +67.4              +106.0          +38.1             +34.4
+mreq_control    640           +68.2              +83.0           +55.0             +46.5
+rst_n           595           +222.8             +138.3          +39.0             +67.2
+scan_in         280           +389.4             +305.7          +19.7             +35.7
+scan_out        645           +57.9              +66.5           +84.8             +83.1
+==============  ============  =================  ==============  ================  =============
+
+Cells by class (``make bank-cell-classes``), without fill, taps and
+macros:
+
+====================================  ============  ============
+class                                 bank-route-2  bank-route-3
+====================================  ============  ============
+synthesis logic                       16,508        16,289
+registers (scan flip-flops)           10,784        10,784
+clock gates                           27            27
+clock tree buffers                    665           667
+port buffers                          2,424         2,425
+hold cells                            9,537         7,207
+repair buffers and resized logic      2,994         3,636
+all                                   42,939        41,035
+====================================  ============  ============
+
+Of the 7,207 hold cells of bank-route-3, 5,958 drive a scan input, 533 a
+register's data input and 134 an SRAM input; the rest sit in chains or
+in front of logic. The scan-input cells serve the shift: a chain is
+stitched by location, so a link often joins two registers on different
+gated subtrees, and the later capture clock (32 ps in the example below,
+at FF in the shift mode) with the 9.5 ps hold time and the 10 ps
+uncertainty outruns the first register's clock to output (43.8 ps); the
+flow's 12 ps hold margin then asks for one buffer::
+
+  u_data/merge_data[298]/QN -> hold6866 (22.8 ps) -> u_data/read_id[7]/SI
+  launch clock 127.1 ps, capture clock 159.0 ps, slack +21.4 ps
+
+No class holds cells without a function. The input hold cells fell from
+798 to 533 and the chains from 1,321 to 363, since the inputs now have
+the top's least delay (15 to 100 ps) instead of 0. The repair buffers
+grew by 642 at the tighter setup budgets of the fill and response ports.
+Stitching the chains by clock subtree would remove most of the scan-input
+cells; it is not done.

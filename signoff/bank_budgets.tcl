@@ -12,16 +12,20 @@ set started [clock seconds]
 set groups {
   req_p0_data     input  {req_p0_wdata* req_p0_wmask*}
   req_p0_address  input  {req_p0_asid* req_p0_line*}
-  req_p0_control  input  {req_p0_store req_p0_half req_p0_id*}
+  req_p0_store    input  {req_p0_store}
+  req_p0_control  input  {req_p0_half req_p0_id*}
   req_p1          input  {req_p1_*}
-  req_select      input  {req_valid req_port}
+  req_valid       input  {req_valid}
+  req_port        input  {req_port}
   req_replay      input  {req_replay}
   req_ready       output {req_ready req_replay_want*}
   rsp_data        output {rsp_data*}
-  rsp_control     output {rsp_valid rsp_store rsp_id*}
+  rsp_store       output {rsp_store}
+  rsp_control     output {rsp_valid rsp_id*}
   fill_data       input  {fill_data*}
   fill_address    input  {fill_entry* fill_pa* fill_global}
-  fill_control    input  {fill_valid fill_kind*}
+  fill_valid      input  {fill_valid}
+  fill_kind       input  {fill_kind*}
   fill_ready      output {fill_ready fill_walk_done}
   mreq_data       output {mreq_wdata* mreq_wmask*}
   mreq_control    output {mreq_valid mreq_store mreq_entry* mreq_asid* mreq_addr* mreq_drained}
@@ -571,6 +575,18 @@ if {$stage eq "alone"} {
     }
   }
 
+  proc keep_other {key share side} {
+    upvar #0 other other
+    if {$share eq "-"} {
+      return
+    }
+    if {![info exists other($key)]
+        || ($side eq "max" && $share > $other($key))
+        || ($side eq "min" && $share < $other($key))} {
+      set other($key) $share
+    }
+  }
+
   set order {}
   set directions [dict create]
   set positions {}
@@ -592,6 +608,23 @@ if {$stage eq "alone"} {
   set positions [lsort -dictionary $positions]
   if {[llength $positions] != 8} {
     fail "[llength $positions] positions in the flat tables instead of 8"
+  }
+
+  # Another layout of the same netlists: each group's margin is at least the change of its worst
+  # share between the two, since the top's share moves that much from one layout to the next.
+  set compare ""
+  if {[info exists ::env(BUDGET_COMPARE)] && $::env(BUDGET_COMPARE) ne ""} {
+    set compare $::env(BUDGET_COMPARE)
+    foreach {corner_name side} $passes {
+      foreach row [read_table $compare/flat.$corner_name.tsv 7] {
+        lassign $row position group direction port cut share_max share_min
+        if {![dict exists $directions $group]} {
+          error "group $group of $compare is not a group here"
+        }
+        keep_other $corner_name,$side,$group,all [set share_$side] $side
+      }
+    }
+    note "margins from the change against [file normalize $compare]"
   }
 
   # Budgets in force and standalone slack, by group
@@ -646,8 +679,8 @@ if {$stage eq "alone"} {
 
   # Derived budgets
   set table [open $out/budgets.tsv w]
-  puts $table "# group direction setup_share setup_worst hold_ss hold_ss_worst hold_ff hold_ff_worst max_budget min_budget first_max first_min slack_setup slack_hold_ss slack_hold_ff"
-  note [format "%-15s %-6s %8s %-22s %8s %-22s %8s %-22s %6s %6s %9s %7s %7s %7s"     group dir setup "(worst)" "hold SS" "(worst)" "hold FF" "(worst)" "-max" "-min" "first cut"     "setup" "hold SS" "hold FF"]
+  puts $table "# group direction setup_share setup_worst hold_ss hold_ss_worst hold_ff hold_ff_worst setup_margin hold_margin max_budget min_budget first_max first_min slack_setup slack_hold_ss slack_hold_ff"
+  note [format "%-15s %-6s %8s %-22s %8s %-22s %8s %-22s %18s %6s %6s %9s %7s %7s %7s"     group dir setup "(worst)" "hold SS" "(worst)" "hold FF" "(worst)" "margins" "-max" "-min" "first cut"     "setup" "hold SS" "hold FF"]
   foreach group $order {
     set direction [dict get $directions $group]
     set fields [list $group $direction]
@@ -668,12 +701,39 @@ if {$stage eq "alone"} {
     set budget_min [expr {$first_min eq "-" ? "-" : [format %.0f $first_min]}]
     set setup_shares [lmap {side share} $shares {expr {$side eq "max" ? $share : [continue]}}]
     set hold_shares [lmap {side share} $shares {expr {$side eq "min" ? $share : [continue]}}]
+    # Margins by corner: hold at SS and at FF each keeps its own change, and the smaller of the
+    # two shares less its margin sets the budget.
+    set group_setup_margin $setup_margin
+    set hold_candidates {}
+    set hold_margins {}
+    foreach {corner_name side} $passes {
+      set key $corner_name,$side,$group,all
+      if {![info exists worst($key)]} {
+        continue
+      }
+      set margin [expr {$side eq "max" ? $setup_margin : $hold_margin}]
+      if {[info exists other($key)]} {
+        set margin [expr {max($margin, abs([lindex $worst($key) 0] - $other($key)))}]
+      } elseif {$compare ne ""} {
+        fail "group $group has no $corner_name [expr {$side eq "max" ? "setup" : "hold"}] share in $compare"
+      }
+      if {$side eq "max"} {
+        set group_setup_margin $margin
+      } else {
+        lappend hold_candidates [expr {[lindex $worst($key) 0] - $margin}]
+        lappend hold_margins [format %.1f $margin]
+      }
+    }
     if {[llength $setup_shares]} {
-      set budget_max [round_out [expr {[tcl::mathfunc::max {*}$setup_shares] + $setup_margin}] max]
+      set budget_max [round_out [expr {[tcl::mathfunc::max {*}$setup_shares] + $group_setup_margin}] max]
     }
-    if {[llength $hold_shares]} {
-      set budget_min [round_out [expr {[tcl::mathfunc::min {*}$hold_shares] - $hold_margin}] min]
+    # A negative hold budget would make the shared bank pad for its nearest positions, so it stays
+    # at 0 and the top fixes hold there.
+    if {[llength $hold_candidates]} {
+      set budget_min [expr {max(0, [round_out [tcl::mathfunc::min {*}$hold_candidates] min])}]
     }
+    set group_hold_margin [expr {[llength $hold_margins] ? [join $hold_margins /] : "-"}]
+    lappend fields [format %.1f $group_setup_margin] $group_hold_margin
     lappend fields $budget_max $budget_min [format %.0f $first_max] [format %.0f $first_min]
 
     # Standalone slack at the derived budget, worst port
@@ -695,7 +755,7 @@ if {$stage eq "alone"} {
     lappend fields {*}$predicted
     puts $table [join $fields \t]
     lassign $fields group direction setup setup_where hold_ss hold_ss_where hold_ff hold_ff_where
-    note [format "%-15s %-6s %8s %-22s %8s %-22s %8s %-22s %6s %6s %4.0f/%-4.0f %7s %7s %7s"       $group [string range $direction 0 2] $setup $setup_where $hold_ss $hold_ss_where $hold_ff $hold_ff_where       $budget_max $budget_min $first_max $first_min {*}$predicted]
+    note [format "%-15s %-6s %8s %-22s %8s %-22s %8s %-22s %6.1f/%-11s %6s %6s %4.0f/%-4.0f %7s %7s %7s"       $group [string range $direction 0 2] $setup $setup_where $hold_ss $hold_ss_where $hold_ff $hold_ff_where       $group_setup_margin $group_hold_margin $budget_max $budget_min $first_max $first_min {*}$predicted]
   }
   close $table
 

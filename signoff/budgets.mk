@@ -10,6 +10,8 @@ BUDGET_BANKS := $(foreach index,0 1 2 3 4 5 6 7,u_bank$(index))
 BUDGET_SETUP_MARGIN := 20
 BUDGET_HOLD_MARGIN := 10
 BUDGET_UNANNOTATED_LIMIT := 10
+# Flat tables of another layout of the same netlists (a bank-budgets folder), for the margins
+BUDGET_COMPARE ?=
 
 .PHONY: bank-budgets bank-budgets-faults
 
@@ -42,7 +44,7 @@ done \
 && $(call budget_pair,alone,$(1)) \
 && export BUDGET_FILES="$(foreach file,$(2) $(3) $(4) $(5),$(1)/inputs/$(notdir $(file))) $(TOP_SDC) $(1)/alone.SS.tsv $(1)/alone.FF.tsv" \
 && $(call budget_pair,flat,$(1)) \
-&& { BUDGET_STAGE=table BUDGET_CORNER=all BUDGET_FILES="$(foreach table,alone.SS alone.FF flat.SS flat.FF offsets.SS offsets.FF,$(1)/$(table).tsv)" \
+&& { BUDGET_STAGE=table BUDGET_CORNER=all BUDGET_COMPARE=$(BUDGET_COMPARE) BUDGET_FILES="$(foreach table,alone.SS alone.FF flat.SS flat.FF offsets.SS offsets.FF,$(1)/$(table).tsv)" \
   $(STA) -no_init -no_splash -exit signoff/bank_budgets.tcl > $(1)/table.log 2>&1; status=$$?; \
   grep -h "^BUDGET" $(1)/table.log; \
   [ $$status -eq 0 ] && grep -q "^BUDGET table all verdict PASS" $(1)/table.log \

@@ -291,6 +291,33 @@ foreach reason $port_failures {
   fail $reason
 }
 
+# BANK PORTS BY BUDGET GROUP
+# The worst slack through each group of the bank's port budgets at every position, for the run
+# records that compare two constraint sets.
+step groups
+source $::env(FLAT_BUDGETS)
+set table [open $out/port_groups.tsv w]
+puts $table "# position ports direction [join [lmap side $sides {side_name $side}] { }]"
+foreach bank $banks {
+  foreach {direction max min patterns} $port_budgets {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $bank/$pattern]
+    }
+    if {![llength $pins]} {
+      fail "group $patterns matches no pin of $bank"
+      continue
+    }
+    set row [list $bank $patterns $direction]
+    foreach side $sides {
+      lappend row [format_slack [worst_through $pins $side]]
+    }
+    puts $table [join $row \t]
+  }
+}
+close $table
+note "port groups: [expr {[llength $port_budgets] / 4}] groups a position in $out/port_groups.tsv"
+
 # BANK CLOCK LATENCY
 # Flip-flops only; clock gates are left out. A hierarchical pin has no arrival of its own, so the
 # bank's clock pin is timed at the cells that it feeds.

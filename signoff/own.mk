@@ -86,7 +86,7 @@ rm -rf $(1) && mkdir -p $(1)/inputs \
 && for file in $(2) $(3) $(4) $(5); do \
   if [ -f $$file ]; then cp $$file $(1)/inputs/; else echo "flat timing: no $$file"; fi; \
 done \
-&& export FLAT_LIBS="$(ASAP7_SS_LIBS) $(ASAP7_SRAM_LIBS)" FLAT_SDC=$(TOP_SDC) \
+&& export FLAT_LIBS="$(ASAP7_SS_LIBS) $(ASAP7_SRAM_LIBS)" FLAT_SDC=$(TOP_SDC) FLAT_BUDGETS=$(BANK_BUDGETS) \
   FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
   FLAT_TOP_NETLIST=$(1)/inputs/$(notdir $(2)) FLAT_TOP_SPEF=$(1)/inputs/$(notdir $(3)) \
   FLAT_BANK_NETLIST=$(1)/inputs/$(notdir $(4)) \
