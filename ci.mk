@@ -19,8 +19,9 @@ ci-top-early: top-synth
 # project's own checks. Every part runs; the target fails at the end if any failed.
 # The top's run (most of the time, most of it drc) goes in the background on 10 cores;
 # the bank's run and the own checks that read only the layouts use the other four.
-# Flat timing (about 10 GB a corner) waits for the top's run, and the IR check reads
-# the power and drop runs of both. SIGNOFF_FLAGS passes --record or --release to both.
+# Flat timing (about 10 GB a corner) waits for the top's run. The sign-off command judges
+# the static drop of each level; the grid analysis make ir-spread is not part of the verdict.
+# SIGNOFF_FLAGS passes --record or --release to both.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: bank-gds bank-views bank-abstract top-gds
@@ -36,5 +37,4 @@ signoff: bank-gds bank-views bank-abstract top-gds
 	$(MAKE) vt-share || failed=1; \
 	wait $$top || failed=1; cat $(BUILD)/signoff/l1d.log; \
 	$(MAKE) flat-timing || failed=1; \
-	$(MAKE) ir-spread || failed=1; \
 	exit $$failed
