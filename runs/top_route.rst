@@ -659,3 +659,40 @@ passed: floorplan checks of both levels, the four-state reset check,
 scan shift of both levels, SLVT share (top 22.2%, all 6.5%), flat timing
 and ir-spread (top 0.99% VDD and 1.11% VSS at the banks' positions,
 1.23% VDD at the worst top node; with the bank's own 1.39% and 1.48%).
+
+Top on the rebudgeted bank (top-route-17)
+-----------------------------------------
+
+The top was placed and routed again from the same netlist and floorplan
+on the views and abstract of bank-route-3 (the applied budgets and the
+miss-queue change), with the flow of commit 0605bf6 on four threads. The
+die is unchanged, 602.640 x 537.300 um, since the bank keeps its outline.
+
+::
+
+  die: 602.640 x 537.300 um
+  OVERFLOW after repair: 57 tracks on 52 gcell edges
+  ECO 636 cells added, 1506 nets touched, 234 wires removed
+  ROUTE ECO 0 router violations
+  CLOCK SS banks: pin skew 7.9 ps (limit 20.0), bank registers at 504.2 ps (pins 290.5 + 213.6), top registers at 499.9 ps, difference +4.3 ps
+  CLOCK FF banks: pin skew 15.9 ps (limit 20.0), bank registers at 340.1 ps (pins 200.5 + 139.6), top registers at 331.2 ps, difference +8.9 ps
+  TIMING routed SS: setup WNS 8.7 ps, TNS 0.0 ps; hold WNS 14.8 ps, TNS 0.0 ps
+  TIMING routed FF: setup WNS 132.8 ps, TNS 0.0 ps; hold WNS 5.0 ps, TNS 0.0 ps
+
+=========================  ===============  ===============
+figure                     top-route-16     top-route-17
+=========================  ===============  ===============
+bank layout                bank-route-2     bank-route-3
+global route, repaired     -64.9 ps SS      -27.9 ps SS
+global-route overflow      64 tracks on 63  57 tracks on 52
+                           edges            edges
+routed, after the ECO      +11.1 / +4.6 ps  +8.7 / +5.0 ps
+top cells after the ECO    91,570           89,675
+hold repair cells          10,060           9,504
+mean register arrival, SS  456.8 ps         499.9 ps
+=========================  ===============  ===============
+
+The global-route overflow stays a listed weakness: 57 tracks on 52 edges
+against 64 on 63, in the same band over the first two columns and at the
+east strip's fence edge, with free tracks on every edge by the router's
+count and a clean detailed route.
