@@ -260,3 +260,43 @@ macros.
      - sign-off drc and routing pass
      - 91,570 (cells)
      - top_route.rst
+   * - bank-rebudget-3 to bank-rebudget-5
+     - l1d_bank
+     - GDS (trials of the budgets derived from top-route-16, port-0 store data at 830 ps)
+     - -124.8, -71.1, -38.0 (flow)
+     - -115,303 to -7,165 (flow)
+     - +8.5 to +10.1 (FF, flow)
+     - not kept
+     - 0 router violations
+     - not kept
+     - bank_route.rst
+   * - bank-rebudget-6
+     - l1d_bank
+     - GDS (applied budgets, outline computed from synthesis)
+     - +26.6 (flow)
+     - 0
+     - +6.0 (FF, flow)
+     - not kept
+     - 0 router violations
+     - not kept
+     - bank_route.rst
+   * - bank-route-3
+     - l1d_bank
+     - GDS (applied budgets, miss queue with ROOM_MIN = 4, outline at freeze); full sign-off
+     - +30.9 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - not kept
+     - 0 router violations
+     - 41,035 (cells)
+     - bank_route.rst
+   * - top-route-17
+     - l1d
+     - GDS on bank-route-3; flat timing; sign-off
+     - +8.7 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 57
+     - 0 router violations
+     - 89,675 (cells)
+     - top_route.rst

@@ -3,9 +3,9 @@ l1d,bench_fill_latency_cycles,5
 l1d,bench_fill_lines_per_clock,0.5
 l1d,bench_hit_latency_cycles,7
 l1d,bench_hits_per_clock,2
-l1d,cell_area_um2,13659.1
+l1d,cell_area_um2,13438.8
 l1d,core_area_um2,320185
-l1d,die_area_um2,325100
+l1d,die_area_um2,323798
 l1d,excepted_endpoints,0
 l1d,exceptions,1
 l1d,hold_slack_ns,0.004668
@@ -19,15 +19,15 @@ l1d_bank,bench_fill_latency_cycles,5
 l1d_bank,bench_fill_lines_per_clock,0.5
 l1d_bank,bench_hit_latency_cycles,7
 l1d_bank,bench_hits_per_clock,2
-l1d_bank,cell_area_um2,7059.08
+l1d_bank,cell_area_um2,6855.14
 l1d_bank,core_area_um2,22836.8
 l1d_bank,die_area_um2,23510.3
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,1
-l1d_bank,hold_slack_ns,0.008837
+l1d_bank,hold_slack_ns,0.010234
 l1d_bank,period_ns,1
-l1d_bank,power_mw,75.8793
-l1d_bank,setup_slack_ns,0.021684
-l1d_bank,synth_cells,27661
+l1d_bank,power_mw,75.9824
+l1d_bank,setup_slack_ns,0.029347
+l1d_bank,synth_cells,27376
 l1d_bank,timed_endpoints,58273
-l1d_bank,wire_length_um,522256
+l1d_bank,wire_length_um,522601
