@@ -10,8 +10,8 @@ the bank in another top.
 
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
-come from the final layouts of run top-route-16 (``l1d``) and run
-bank-route-2 (``l1d_bank``), and from the hand-off views written from
+come from the final layouts of run top-route-17 (``l1d``) and run
+bank-route-3 (``l1d_bank``), and from the hand-off views written from
 them, unless a row says otherwise. A build from a clean checkout
 reproduces both layouts exactly (the same DEF files).
 
@@ -157,7 +157,8 @@ current at the middle of its strap pins)
 =====================================================  ==========  ==========
 
 The last row is the figure that sign-off judges against the top's
-share. A chip grid that feeds ``l1d`` other than by these bumps must be
+share. The drop run of top-route-17 has no result yet (its release run
+stopped when the disk filled). A chip grid that feeds ``l1d`` other than by these bumps must be
 checked again with its own feed points.
 
 Clock
@@ -173,6 +174,11 @@ reference of every port budget, and not by the latest register. The
 Liberty views give the clock tree path from ``clk`` to the earliest and
 the latest register with the 5% derates, which bracket that mean.
 
+The table below is from the hand-off views of top-route-16; the views of
+top-route-17 have not been written yet. The flow gives top-route-17's
+mean register arrival as 499.9 ps at SS and 331.2 ps at FF, and its bank
+clock pins at 290.5 ps and 200.5 ps.
+
 =======  ====================  ===================  ====================
 corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
@@ -183,11 +189,11 @@ TT       359.1                 333.5 to 371.2       not reported
 FF       308.3                 288.6 to 321.8       184.8
 =======  ====================  ===================  ====================
 
-For the bank alone the mean register arrival is 211.6 ps at SS, 160.8 ps
-at TT and 134.2 ps at FF, and its views' clock tree path runs from 179.5
-to 214.3 ps at SS, 138.7 to 167.5 ps at TT and 115.2 to 143.2 ps at FF
-(run bank-route-2, extracted with via resistance). In the top the eight
-bank clock pins stay within 6.2 ps of each other at SS and 9.7 ps at
+For the bank alone the mean register arrival is 213.6 ps at SS, 165.2 ps
+at TT and 139.6 ps at FF, and its views' clock tree path runs from 187.5
+to 228.7 ps at SS, 146.4 to 181.9 ps at TT and 123.5 to 157.3 ps at FF
+(run bank-route-3, extracted with via resistance). In the top the eight
+bank clock pins stay within 7.9 ps of each other at SS and 15.9 ps at
 FF, against a limit of 20 ps. Timed flat, the banks' mean register
 arrival lies -1.8 to +4.2 ps from the top's at SS and +2.2 to +11.5 ps at
 FF.
@@ -199,8 +205,8 @@ count from. The table gives their clock latency in the final layout.
 corner   west (LSU) registers    east (L2)           offset from the mean
          (ps)                    registers (ps)      arrival (ps)
 =======  ======================  ==================  ======================
-SS       438.1 to 464.9          451.7 to 467.0      -18.7 to +10.2
-FF       298.6 to 314.0          299.6 to 314.6      -9.7 to +6.3
+SS       478.6 to 508.4          493.6 to 509.8      -21.3 to +9.9
+FF       317.0 to 340.5          325.6 to 346.9      -14.2 to +15.7
 =======  ======================  ==================  ======================
 
 Reset
@@ -246,7 +252,7 @@ cells) and a second top segment near the west edge to
 ``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting output only,
 so the data inverts at every cell; chains 6 to 9 and 15 end with the
 data true, the others inverted. Lengths from the scan shift check of the
-final netlist of top-route-16 (``make scan-shift-top``):
+final netlist of top-route-17 (``make scan-shift-top``):
 
 =======  ======  =======  ======  =======  ======  =======  ======
 chain    cells   chain    cells   chain    cells   chain    cells
@@ -267,8 +273,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_rsp_gather/g_fifo[0].g_entry[0].held[351]$_DFF_P_/CLK`` in
-top-route-16), given to
+(``u_rsp_gather/g_fifo[0].g_entry[3].held[172]$_DFF_P_/CLK`` in
+top-route-17), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register
@@ -297,10 +303,10 @@ The budgets assume the following of the LSU and the L2:
 - Inputs are driven as by a BUFx4_ASAP7_75t_R, and each output sees at
   most 5 fF.
 
-The margin on these paths is thin. The sign-off timing of top-route-16
-met setup at SS with +11.6 ps (``lsu0_req_wdata[481]`` into the LSU
-port's head register) and hold at FF with +4.9 ps (``l2_fill_data[288]``
-into the fill port). A neighbour that takes more than its budget must
+The margin on these paths is thin. The sign-off timing of top-route-17
+met setup at SS with +9.2 ps (``lsu0_req_id[1]`` into the LSU port's
+head register) and hold at FF with +5.0 ps over all paths; in
+top-route-16 the L2 fill inputs held by +4.9 ps at FF. A neighbour that takes more than its budget must
 be met by a new budget and a new layout of ``l1d``.
 
 Bank budgets in another context
@@ -360,5 +366,5 @@ taken again once better models are at hand.
   netlists together and are the better reference for the bank ports.
 - The SPEF files of all corners carry the platform's one RC model.
 - The top's drop run counts each bank by the power of the bank's own run
-  (75.88 mW in the clean-checkout release run of top-route-16) and assumes the bump
+  (75.98 mW for bank-route-3) and assumes the bump
   pattern above.

@@ -696,3 +696,19 @@ The global-route overflow stays a listed weakness: 57 tracks on 52 edges
 against 64 on 63, in the same band over the first two columns and at the
 east strip's fence edge, with free tracks on every edge by the router's
 count and a clean detailed route.
+
+Release run of 2aa5a20 (stopped)
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+2aa5a20 with an empty build folder rebuilt bank-route-3 and top-route-17
+exactly (the same DEF files). ``l1d_bank`` passed under the release bars
+(29 checks, ``runs/signoff_l1d_bank_release.txt``). The top's run passed
+25 checks in its first 1 h 56 min (drc, lvs, slack with setup +9.2 ps at
+SS on ``lsu0_req_id[1]`` and hold +5.0 ps at FF, electrical, clocks,
+power, mutants, sdc among them) and then stopped with "No space left on
+device": the disk had filled with the scratch layouts and sign-off
+outputs of this work's trials. Routing, ir, levels, goals and record have
+no result, and the own checks after the bank's scan shift did not run in
+it (``runs/signoff_l1d_release.txt``). The scratch folders were removed;
+the run is to be made again.
