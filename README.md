@@ -11,86 +11,74 @@ responses and runs the L2 link.
 <img src="doc/images/l1d_routed.png" width="480" alt="routed top">
 <img src="doc/images/l1d_bank_routed.png" width="140" alt="routed bank">
 
-The routed top (run top-route-16, supply straps hidden): eight banks in
+The routed top (run top-route-17, supply straps hidden): eight banks in
 two rows of four, north row mirrored, the band of top logic between them,
 the LSU ports in the west strip and the L2 ports in the east strip. The
-routed bank (run bank-route-2): data macros in two facing pairs on the far
+routed bank (run bank-route-3): data macros in two facing pairs on the far
 edge, the tag and directory row above them, logic toward the 2,436 signal
 pins on the band edge. The top's global-route congestion map of run
-top-route-16 is `doc/images/l1d_groute_congestion.svg`.
+top-route-17 is `doc/images/l1d_groute_congestion.svg`.
 
-**Status: not signed off.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit `e06557f` with an empty build folder
-(3 h 4 min on this machine) rebuilt both levels, which came out identical
-to runs bank-route-2 and top-route-16 (the same DEF files), ran the
-sign-off command on each under the release bars, and then every own
-check:
+**Status: not signed off; release 1.1 is not made.**
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`2aa5a20` with an empty build folder rebuilt both levels, which came out
+identical to runs bank-route-3 and top-route-17 (the same DEF files), and
+ran the sign-off command on each under the release bars. The machine's
+disk filled after 1 h 56 min of the top's run (scratch layouts and
+sign-off outputs of earlier trials), and the run stopped there:
 
-- `l1d_bank`: **SIGNOFF PASS** under the release bars (29 checks,
-  `runs/signoff_l1d_bank_release.txt`).
-- `l1d`: **SIGNOFF FAIL** under the release bars: 29 checks pass (drc,
-  lvs, routing, slack, electrical, clocks, power, goals and record among
-  them), and ir fails (`runs/signoff_l1d_release.txt`). ir stands on the
-  pending list with a reason that starts with 'tool:', and the report
-  marks it open; the release bars fail every open item. The command's
-  drop run feeds each bank's current in at the middle of its M5 strap
-  pins, and VSS reads 2.40% against 2% (VDD 1.43% passes). Our own check
-  `ir-spread`, which puts each bank's current where the bank's own drop
-  run draws it, stands in for it and passes: the top's drop is at most
-  0.99% on VDD and 1.11% on VSS at the banks' positions (1.23% on VDD at
-  the worst top node), 1.39% and 1.48% with the bank's own, against 2%
-  and 3%.
-- Own checks, all passing: the floorplan checks of both levels, the
-  four-state reset check, scan shift through every chain of both levels
-  (16 chains, 103,989 bits at the top), SLVT share, flat timing at all
-  eight positions and the spread-current drop check.
+- `l1d_bank`: **SIGNOFF PASS** under the release bars (29 checks, the
+  record check included, `runs/signoff_l1d_bank_release.txt`); the
+  recording run on the same layout also passed (28 checks,
+  `runs/signoff_l1d_bank.txt`).
+- `l1d`: no verdict. 25 checks passed before the disk filled, among them
+  drc, lvs, slack (setup +9.2 ps at SS, hold +5.0 ps at FF, both modes),
+  electrical, clocks, power, placement, mutants and sdc; routing, ir,
+  levels, goals and record have no result
+  (`runs/signoff_l1d_release.txt`). The command's ir check passed on
+  top-route-16 with the new shares (VSS 2.40%, VDD 1.43% against 2.55%);
+  it has not been run to the end on top-route-17.
+- Own checks of the same run: the floorplan checks of both levels, the
+  four-state reset check and the bank's scan shift passed; the top's scan
+  shift, the SLVT share and the flat timing did not run in it. Flat
+  timing of top-route-17 was run separately and passes (see the table).
 
-Release 1.0 is therefore not signed off (see Release 1.0).
-
-The top's die now meets its area goal (602.640 x 537.300 um, 323,798
-um2): the core keeps four rows from the south and north edges, which
-carry no pins. The figures in `runs/signoff.csv` are those that the
-recording run of top-route-15 wrote; top-route-16's lie within 2% of
-them, and the record check passes on them. They were not recorded again.
-
-The RTL is frozen at commit `1d9f591` with `MQ_DEPTH` 8 (see the
-specification, section RTL freeze).
+The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. One change
+has been made since, commit `d2cbdb7`, which makes every miss-queue
+entry reachable (specification, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the final layouts, runs bank-route-2 and top-route-16
-(commit `c18dff8`; the clean checkout of `764538c` rebuilt both
-identically, the same DEF files), unless a row names another run: the
-sign-off command's figures from the release run of commit
-`e06557f` (`runs/signoff_l1d_release.txt`,
-`runs/signoff_l1d_bank_release.txt`), the own checks' from
-`make signoff` and from the runs recorded in `runs/top_route.rst`. The
-bench figures are from the workload run of the testbench.
+Figures come from the final layouts, runs bank-route-3 and top-route-17
+(flow of commit `0605bf6`; the clean checkout of `2aa5a20` rebuilt both
+identically), from the sign-off command's checks that ended in the
+clean-checkout run of `2aa5a20` (`runs/signoff_l1d_release.txt`,
+`runs/signoff_l1d_bank_release.txt`), and from the own checks named in
+each row. The bench figures are from the workload run of the testbench.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +21.7 ps, hold +8.8 ps (sign-off) | bank-route-2 |
-| core clock, top | 1.0 GHz | sign-off: setup +11.6 ps at SS, hold +4.9 ps at FF, both modes | top-route-16 |
-| core clock, both levels flat | 1.0 GHz | setup +8.5 ps (SS); hold +14.9 ps (SS), +5.0 ps (FF) | own check `flat-timing`, top-route-16 |
+| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +29.3 ps, hold +10.2 ps (sign-off) | bank-route-3 |
+| core clock, top | 1.0 GHz | sign-off: setup +9.2 ps at SS, hold +5.0 ps at FF, both modes | top-route-17 |
+| core clock, both levels flat | 1.0 GHz | setup +9.5 ps (SS); hold +14.8 ps (SS), +5.0 ps (FF) | own check `flat-timing`, top-route-17 |
 | hits per clock | >= 2 | 2.0 | bench workload |
 | fill lines per clock, one bank | >= 0.5 | 0.5 | bench workload |
 | hit latency | <= 8 cycles | 7 | bench workload |
 | fill latency | <= 7 cycles | 5 | bench workload |
-| LSU port budgets | 650 ps in and out | constrained and met (setup +11.6 ps at `lsu0_req_wdata[481]`) | top-route-16 |
-| L2 port budgets | 450 ps in and out | constrained and met (hold +4.9 ps at FF on `l2_fill_data[288]`) | top-route-16 |
-| bank port slack, all eight positions, flat | >= 0 | setup in >= 20.9 ps, out >= 24.1 ps; hold in >= 69.4 ps, out >= 41.2 ps | own check `flat-timing`, top-route-16 |
-| bank registers against the top's, flat | | -1.8 to +4.2 ps at SS, +2.2 to +11.5 ps at FF | own check `flat-timing`, top-route-16 |
-| bank starting utilization | 52% | 52.0% | bank-route-2, own check `bank-check` |
-| channels between banks | <= 12 um | 10.8 um | top-route-16, own check `top-check` |
-| SLVT share | <= 32% | bank 2.3%, top 22.2%, all 6.5% (final layouts) | own check `vt-share` |
-| static IR drop, bank share | <= 1.0% | VDD 0.40%, VSS 0.37% | bank-route-2 |
-| static IR drop, top share | <= 2.0% | own check `ir-spread`: VDD 0.99%, VSS 1.11% at the worst position (any top node: VDD 1.23%); sign-off command: VDD 1.43%, **VSS 2.40%** (see Open) | top-route-16 |
-| static IR drop, both levels | <= 3% per rail | VDD 1.39%, VSS 1.48% at the worst position | own check `ir-spread`, top-route-16 |
-| bank clock pins balanced | within 20 ps | 6.2 ps at SS, 9.7 ps at FF (routed) | top-route-16 |
-| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-2, top-route-16 |
-| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 27,661 after synthesis, 42,939 after layout | bank-route-2 |
-| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 91,570 after the ECO | top-route-16 |
-| cells, all (210,000 in the plan) | | about 267,000 after synthesis, 435,082 after layout | |
+| miss-queue entries a bank | 8 | 8, every entry allocated in the full-queue case | bench `test=fills` |
+| LSU port budgets | 650 ps in and out | constrained and met (setup +9.2 ps at `lsu0_req_id[1]`) | top-route-17 |
+| L2 port budgets | 450 ps in and out | constrained and met | top-route-17 |
+| bank port budgets | derived from the flat run | applied for 23 of 24 groups; port-0 store data at the first cut's 600 ps setup (see Open) | bank-route-3 |
+| bank port slack, all eight positions, flat | >= 0 | setup in >= 73.6 ps, out >= 113.7 ps; hold in >= 52.8 ps, out >= 34.6 ps at FF (top-route-16 on the first cut: 20.9, 24.1, 69.4, 41.2 ps) | own check `flat-timing`, top-route-17 (`runs/port_budgets_top-route-17.txt`) |
+| bank starting utilization | 52% | 51.9% (outline at freeze) | bank-route-3, own check `bank-check` |
+| channels between banks | <= 12 um | 10.8 um | top-route-17 |
+| static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-3 |
+| static IR drop, top share | <= 2.55% | sign-off: VDD 1.43%, VSS 2.40% on top-route-16; no result yet on top-route-17 | top-route-16 |
+| bank clock pins balanced | within 20 ps | 7.9 ps at SS, 15.9 ps at FF (routed, flow) | top-route-17 |
+| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-3, top-route-17 |
+| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 27,376 after synthesis, 41,035 after layout | bank-route-3 |
+| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 89,675 after the ECO | top-route-17 |
+| cells, all (210,000 in the plan) | | about 265,000 after synthesis, 417,955 after layout | |
 
 ## What is closed and what is open
 
@@ -98,98 +86,112 @@ Closed:
 - the specification, interface and bank contract, after three review
   rounds and two rounds of Murphi models (`doc/design_review.rst`,
   `doc/model.rst`);
-- the RTL of both levels at full size, frozen; the self-checking
-  testbench with its reference model; lock, design, bench, coverage and
-  mutants of the top in CI;
-- the bank: GDS, Liberty views written one corner a session, a balancing
-  view for the top's tree, routed abstract; **SIGNOFF PASS l1d_bank** in
-  the clean-checkout release run. Of its mutant
-  draw, the survivors that no port of `l1d` can see are each explained
-  in `runs/bank_route.rst`; the configuration acknowledgement has a
-  latency bound in the interface note, checked by the testbench;
-- the top's timing: setup and hold pass in sign-off at every corner and
-  mode. The flow reads the port budgets' reference register once its
-  wires are estimated or extracted, and extracts as the sign-off does,
-  with via resistance; its own final timing is within 0.5 ps of the
-  sign-off's (`runs/top_route.rst`);
-- the top's die within its goal: the core keeps 2.16 um from the pin
-  edges and 1.08 um from the others (602.640 x 537.300 um, 323,798 um2);
-- the top's drc, lvs, routing, electrical, clocks, power, goals, record
-  and every other check of the command except ir, in the clean-checkout
-  release run;
+- the RTL of both levels at full size; the self-checking testbench with
+  its reference model; lock, design, bench, coverage and mutants of the
+  top in CI. Every miss-queue entry is reachable: the free-entry
+  threshold is derived in the pipeline note (`ROOM_MIN` = 4), a
+  testbench case fills all eight entries of a bank and checks
+  `req_ready`, replays and the order at the L2, and the two bank mutants
+  on entry 7 are caught by it;
+- the bank port budgets, derived from the flat run of the released
+  layouts (top-route-16 on bank-route-2) for 24 port groups, with each
+  group's margin taken from the change of its share between two layouts
+  of the same netlists, hold budgets from the top's least delay in both
+  modes, and applied: the bank closes at them (bank-route-3), the top is
+  rebuilt on that bank (top-route-17), and the flat run checks every
+  position (`runs/port_budgets_top-route-17.txt`, before and after by
+  group). The port-0 store data keep the first cut's setup budget (see
+  Open);
+- the bank: GDS, Liberty views one corner a session, a balancing view for
+  the top's tree, routed abstract, the outline at RTL freeze kept;
+  **SIGNOFF PASS l1d_bank** under the release bars in the clean-checkout run of `2aa5a20`; its cells by class (`make bank-cell-classes`): 41,035
+  after layout against 42,939 on the first cut, 2,330 fewer hold cells;
+- the top: 25 checks of the sign-off command pass on top-route-17 in the clean-checkout run (drc, lvs, slack, electrical, clocks, power among them); routing, ir, goals and record have no result there (see Open); its static drop is judged by the sign-off
+  command against the top's share (2.55%), and `make ir-spread` stays as
+  the grid's design analysis;
+- the top's die within its goal (602.640 x 537.300 um, 323,798 um2);
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
   width;
-- the top's clock tree balances the banks by their mean register arrival
-  (the bank's balancing view);
-- the bank's port budgets derived from the flat run for twenty port
-  groups (`make bank-budgets`, specification, Rebudget from the flat
-  run), with two bank trials at those budgets;
-- hand-off views (`make handoff`, into `build/handoff/`, with a
-  manifest) and the integration notes (`doc/integration.rst`), from the
-  final layouts;
+- hand-off views (`make handoff`, with a manifest) and the integration
+  notes (`doc/integration.rst`), including how to derive the bank's
+  budgets for another top;
 - own checks, each seen to fail on a bad input (the `*-faults` targets):
   scan shift through every chain, the four-state reset check, flat timing
   at all eight positions, SLVT share, the floorplan checks, the bump
-  positions of the top's supply, the spread-current drop check, and the
-  read-back of the hand-off constraints.
+  positions of the top's supply, the spread-current drop analysis, the
+  read-back of the hand-off constraints and the budget derivation.
 
 Open:
-- `l1d:ir` (tool, in `signoff/pending`): the sign-off command feeds each
-  bank's current in at the middle of its 31 M5 strap pins, so the
-  current runs along the bank's own 0.12 um straps to the nearest top
-  landing; at the worst point 2.95 mA leave one such node over 1.2 to
-  1.5 um of M5. The bank's own run feeds the same straps along their
-  length. Our own check `ir-spread` stands in (see the table). We did not
-  move a landing onto the pins' mid-line, which would hide the model's
-  drop without changing the real one. Run again with the command's
-  current version (1.6d) on top-route-15 and on top-route-16, it gave
-  the same 2.3993% on VSS.
-- The bank's derived budgets do not close in the bank (-60.7 ps on
-  `req_port` in the second trial), so the first cut of 600 ps stays in
-  force; every position's ports pass flat with at least 20.9 ps.
+- The port-0 store data (`req_p0_wdata`, `req_p0_wmask`) keep the first
+  cut's 600 ps setup budget instead of the derived 830 ps; the derived
+  30 ps hold budget is applied. Three bank runs at 830 ps ended at
+  -124.8, -71.1 and -38.0 ps, each on the store buffers: the top's share
+  at `u_bank6` is 760 ps and moved 70 ps between two layouts, while the
+  buffers, behind their clock gates, need about 25 ps at FF for hold,
+  which costs some 80 ps at SS (specification, Rebudget from the flat
+  run). Every position passes flat with the bank as built (see the
+  table).
+- Release 1.1: the top has no sign-off verdict on top-route-17. Its
+  release run stopped when the disk filled (see Status); routing, ir,
+  levels, goals and record must be run again, with the top's scan shift,
+  SLVT share and `make handoff` from the same checkout. The hand-off
+  views, the integration notes' clock table and drop table are still
+  those of top-route-16.
 
 Weaknesses found and listed:
-- The top's global route leaves 64 tracks over the adjusted capacity on
-  63 gcell edges in top-route-16 (band over the first and second
-  columns, and the east strip's fence edge). The router reports free
-  tracks on every such edge: the overflow is into the 20% held back for
-  detailed routing, which then routes with no violation. The cause is
-  the two response FIFOs' 3,555 entry registers standing in the band
-  beside the first column, where the band's horizontal layers are
-  fullest (guide counts in `runs/top_route.rst`). Detailed routing was
-  started anyway, which departs from the rule of routing in detail only
-  with no overflow.
-- The LSU write-data and L2 fill inputs have a narrow window at both
-  ends (setup +11.6 ps at SS, hold +4.9 ps at FF): the input delay
-  counts from the reference register's clock and the capture from the
-  port register's, so the 5% derates on about 460 ps of tree take some
-  45 ps of the window.
-- The top's own cells (45,673 after synthesis, 91,570 after the ECO) are
+- The top's global route leaves 57 tracks over the adjusted capacity on
+  52 gcell edges in top-route-17 (64 on 63 in top-route-16), in the band
+  over the first and second columns and at the east strip's fence edge.
+  The router reports free tracks on every such edge: the overflow is into
+  the 20% held back for detailed routing, which then routes with no
+  violation. The cause is the two response FIFOs' 3,555 entry registers
+  standing in the band beside the first column, where the band's
+  horizontal layers are fullest (guide counts in `runs/top_route.rst`).
+  Detailed routing was started anyway, which departs from the rule of
+  routing in detail only with no overflow.
+- The LSU and L2 inputs have a narrow window at both ends (setup +9.2 ps
+  at SS on `lsu0_req_id[1]`, hold +5.0 ps at FF, sign-off of
+  top-route-17): the input delay counts from the reference register's
+  clock and the capture from the port register's, so the 5% derates on
+  about 500 ps of tree take some 50 ps of the window.
+- The top's own cells (45,673 after synthesis, 89,675 after the ECO) are
   well above the plan's 18,000, mostly the response FIFOs, the gather
   register, repeaters on the band and hold cells (specification, Sizes
   at MQ_DEPTH 8).
-- Seven bank-level mutants survive, none visible at a port of `l1d`
+- 5,958 of the bank's 7,207 hold cells pad scan inputs for the shift
+  mode: chains are stitched by location, so links join registers on
+  different gated subtrees. Stitching by clock subtree would remove most
+  of them; it is not done (`runs/bank_route.rst`).
+- Five bank-level mutants survive, none visible at a port of `l1d`
   (`runs/bank_route.rst`); the top draw passes.
-- Miss-queue entry 7 of each bank is never allocated: the free-entry
-  margin is one entry larger than the accesses in flight need.
+- `runs/signoff.csv` holds the full recording run of bank-route-3 and,
+  for the top, the placement figures of top-route-17 (die, core and cell
+  area); the top's other recorded figures (power, slack, wire length,
+  bench, cells and endpoints) are still those of top-route-15, since the
+  longer recording run of top-route-17 was stopped before its routing and
+  drop checks ended to make room for the release run. The release run's
+  record check compares top-route-17 with them (within 2%).
 - The top's CI steps stop at synthesis and its early checks; the top's
   layout and sign-off run only in `make signoff`.
 
+## Release 1.1
+
+Release 1.1 is not made. Its content is on main since commit `2aa5a20`:
+the miss queue with every entry reachable (`d2cbdb7`), the bank's
+outline kept at freeze (`46cc3a7`), the drop shares of the locked limits
+with the tool row removed (`474568d`, `0605bf6`), the rebudgeted bank
+(`c5fbc40`, bank-route-3) and the top rebuilt on it (top-route-17). The
+bank is signed off under the release bars at `2aa5a20`; the top is not
+(see Status and Open).
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, with its hand-off views
-from `make handoff`. It is **not signed off**: `l1d_bank` passes its
-release run, and `l1d` fails its release run on one item, `l1d:ir`, a
-'tool:' row with its own check standing in (see Open). The verdicts
-above come from `make signoff SIGNOFF_FLAGS=--release` at commit
-`e06557f`; the tagged commit after it changes only this README, the ir
-row's text in `signoff/pending`, the integration notes' drop table and
-the records of that run, and no RTL, constraint, flow script or layout.
-`make handoff` in the same clean checkout after its sign-off built every
-view (26 views with their manifest, which names commit `e06557f` and a
-clean tree, in 7 min 33 s) from the layouts that the sign-off judged. CI (`bash .ci/run`) keeps its seven steps and passed in
-8 min 41 s on a clean clone of commit `e06557f`.
+Release 1.0 is commit `b83ea41`, judged at commit `e06557f`. It is **not
+signed off**: `l1d_bank` passed its release run, and `l1d` failed on one
+item, the drop check then held open as a tool row against a 2% top
+share. Its hand-off views came from `make handoff` in the same clean
+checkout.
 
 ## Using the repository
 
@@ -202,9 +204,10 @@ clean tree, in 7 min 33 s) from the layouts that the sign-off judged. CI (`bash 
 | `make bank-gds bank-views bank-abstract` | the bank to GDS and its views |
 | `make top-gds` | the top from synthesis through the ECO stage to GDS |
 | `make flat-timing` | both levels timed flat with their parasitics |
-| `make ir-spread` | the top's static drop with the banks' current spread over their straps |
-| `make bank-budgets` | the bank's port budgets derived from the flat run |
+| `make ir-spread` | the grid's design analysis: the top's static drop with the banks' current spread over their straps |
+| `make bank-budgets` | the bank's port budgets derived from the flat run (`BUDGET_COMPARE` names a second layout's tables for the margins) |
 | `make top-cell-classes` | the top's cells by the step that added them |
+| `make bank-cell-classes` | the bank's cells by class at each stage |
 | `make handoff` | every hand-off view into `build/handoff/`, with a manifest |
 | `make signoff` | both levels to GDS, the sign-off command on each, and every own check |
 | `make scan-shift-faults flat-timing-faults xcheck-faults floorplan-check-faults ir-spread-faults handoff-sdc-faults bank-budgets-faults` | each own check on a bad input (outside CI) |
@@ -216,7 +219,9 @@ The tools that each step runs, and their versions, are listed in
 `tools/README.rst`. The project needs the `signoff` command installed on
 the machine; only its SIGNOFF PASS counts as signed off. A full sign-off
 run of the top needs about 33 GB of memory and two and a half hours on 10 threads; `make signoff`
-from a clean checkout took 3 h 4 min on 15 cores.
+from a clean checkout took 3 h 4 min on 15 cores (commit `e06557f`). The
+top's run writes about 16 GB of reports; the run of `2aa5a20` stopped when
+the disk filled, so keep some 40 GB free for `make signoff`.
 
 ## Documents
 
