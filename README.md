@@ -183,7 +183,10 @@ outline kept at freeze (`46cc3a7`), the drop shares of the locked limits
 with the tool row removed (`474568d`, `0605bf6`), the rebudgeted bank
 (`c5fbc40`, bank-route-3) and the top rebuilt on it (top-route-17). The
 bank is signed off under the release bars at `2aa5a20`; the top is not
-(see Status and Open).
+(see Status and Open). CI (`bash .ci/run`) passed its seven steps on a
+clean clone of `2aa5a20` in about 14 minutes, with four cores for its
+sign-off steps while other runs shared the machine; the commits after it
+change records, documents and this README only.
 
 ## Release 1.0
 
