@@ -107,7 +107,7 @@ for {set index 0} {$index < [llength $source_lines]} {incr index} {
     set body {}
     for {incr index} {$index < [llength $source_lines]} {incr index} {
       set body_line [lindex $source_lines $index]
-      if {[regexp "^${indent}\\}\[ \t\]*\$" $body_line]} {
+      if {[string trimright $body_line] eq "$indent\}"} {
         break
       }
       lappend body [string map [list "\{*\}\$$variable" $reference] $body_line]
