@@ -45,7 +45,8 @@ Note the following about the views:
 - The platform's extraction rules hold one RC model, so the SPEF files
   of the three corners carry the same values.
 - The SDC files are the committed constraints with the port budgets'
-  reference pin written out (see Port budgets). Each was read back
+  reference pin written out (see Port budgets), and the bank's budget
+  table written out as one port delay a line. Each was read back
   in a session without the sign-off command's procedures and found
   equal, constraint for constraint, to the committed file as read on
   the same layout.
@@ -174,19 +175,20 @@ reference of every port budget, and not by the latest register. The
 Liberty views give the clock tree path from ``clk`` to the earliest and
 the latest register with the 5% derates, which bracket that mean.
 
-The table below is from the hand-off views of top-route-16; the views of
-top-route-17 have not been written yet. The flow gives top-route-17's
-mean register arrival as 499.9 ps at SS and 331.2 ps at FF, and its bank
-clock pins at 290.5 ps and 200.5 ps.
+The table below is from the hand-off views of top-route-17 (``make
+handoff`` after the release run of commit 2557c72): the mean register
+arrival is the one that the constraint writer reports for the reference
+pin's choice, the Liberty clock tree paths are the views' own, and the
+bank clock pins' mean is the flow's report of the routed layout.
 
 =======  ====================  ===================  ====================
 corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
                                slew (ps)
 =======  ====================  ===================  ====================
-SS       456.8                 418.0 to 467.9       257.4
-TT       359.1                 333.5 to 371.2       not reported
-FF       308.3                 288.6 to 321.8       184.8
+SS       499.9                 455.2 to 504.0       290.5
+TT       389.7                 358.5 to 398.5       not reported
+FF       331.2                 306.0 to 344.6       200.5
 =======  ====================  ===================  ====================
 
 For the bank alone the mean register arrival is 213.6 ps at SS, 165.2 ps
@@ -195,8 +197,8 @@ to 228.7 ps at SS, 146.4 to 181.9 ps at TT and 123.5 to 157.3 ps at FF
 (run bank-route-3, extracted with via resistance). In the top the eight
 bank clock pins stay within 7.9 ps of each other at SS and 15.9 ps at
 FF, against a limit of 20 ps. Timed flat, the banks' mean register
-arrival lies -1.8 to +4.2 ps from the top's at SS and +2.2 to +11.5 ps at
-FF.
+arrival lies -4.1 to +2.6 ps from the top's at SS and -2.2 to +13.4 ps at
+FF (flat timing of the release run).
 
 The port registers sit close to the mean arrival, which the budgets
 count from. The table gives their clock latency in the final layout.
@@ -273,8 +275,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_rsp_gather/g_fifo[0].g_entry[3].held[172]$_DFF_P_/CLK`` in
-top-route-17), given to
+(``u_rsp_gather/g_fifo[1].g_entry[3].held[84]$_DFF_P_/CLK`` in the
+hand-off views of top-route-17), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register

@@ -712,3 +712,40 @@ outputs of this work's trials. Routing, ir, levels, goals and record have
 no result, and the own checks after the bank's scan shift did not run in
 it (``runs/signoff_l1d_release.txt``). The scratch folders were removed;
 the run is to be made again.
+
+Release run of 2557c72
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+2557c72 with an empty build folder, 2 h 46 min on the machine's 15
+cores (the top's sign-off run on 10 threads, the bank's and the own
+checks on the rest). Both layouts came out identical to bank-route-3 and
+top-route-17 (the same DEF files). The target exited 0.
+
+- ``l1d_bank``: **SIGNOFF PASS**, 29 checks under the release bars
+  (``runs/signoff_l1d_bank_release.txt``).
+- ``l1d``: **SIGNOFF PASS**, 30 checks under the release bars
+  (``runs/signoff_l1d_release.txt``): setup +9.2 ps at SS on
+  ``lsu0_req_id[1]``, hold +5.0 ps at FF, drc and lvs clean, routing
+  clean, the static drop 1.43% VDD and 2.40% VSS against the top's share
+  of 2.55%, power 649.0 mW, die 323,798 um2 within its goal, and the
+  record check within 2% of ``runs/signoff.csv``.
+- Own checks in the same target: floorplan checks of both levels, the
+  four-state reset check (442 cycles), scan shift of the bank (2 chains,
+  10,816 bits) and of the top (16 chains, 103,733 scan cells, 103,989
+  bits after 14,754 shifts), SLVT share (top 21.2%, all 10.9%), flat
+  timing (setup +9.5 ps at SS, hold +14.8 ps at SS and +5.0 ps at FF;
+  every bank position's ports positive at both corners). All passed.
+
+``make handoff`` in the same checkout and build stopped at the bank's
+constraints: the hand-off writer still expected one sourced file, and
+the bank's constraints source their budget table since the rebudget.
+Commits 6518443 and a854a9d changed only that writer
+(``flow/handoff_sdc.tcl``, which no layout stage or sign-off input
+reads); the checkout was brought to a854a9d and ``make handoff`` then
+wrote all 26 views (6 min 29 s for the views before the constraints,
+56 s for the constraints and the rest; manifest: commit a854a9d,
+working tree clean). The four literal constraint files read back equal
+to the committed ones (7,326 and 7,325 constraints for the bank's two
+modes, 9,024 and 9,023 for the top's), and ``make handoff-sdc-faults``
+still fails the bank's copy without its reference pin.

@@ -19,29 +19,28 @@ edge, the tag and directory row above them, logic toward the 2,436 signal
 pins on the band edge. The top's global-route congestion map of run
 top-route-17 is `doc/images/l1d_groute_congestion.svg`.
 
-**Status: not signed off; release 1.1 is not made.**
+**Status: signed off at both levels. Release 1.1 is commit `2557c72`,
+the judged commit** (see Release 1.1).
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`2aa5a20` with an empty build folder rebuilt both levels, which came out
-identical to runs bank-route-3 and top-route-17 (the same DEF files), and
-ran the sign-off command on each under the release bars. The machine's
-disk filled after 1 h 56 min of the top's run (scratch layouts and
-sign-off outputs of earlier trials), and the run stopped there:
+`2557c72` with an empty build folder rebuilt both levels, which came out
+identical to runs bank-route-3 and top-route-17 (the same DEF files), ran
+the sign-off command on each under the release bars and every own check,
+and exited 0 after 2 h 46 min:
 
-- `l1d_bank`: **SIGNOFF PASS** under the release bars (29 checks, the
-  record check included, `runs/signoff_l1d_bank_release.txt`); the
-  recording run on the same layout also passed (28 checks,
-  `runs/signoff_l1d_bank.txt`).
-- `l1d`: no verdict. 25 checks passed before the disk filled, among them
-  drc, lvs, slack (setup +9.2 ps at SS, hold +5.0 ps at FF, both modes),
-  electrical, clocks, power, placement, mutants and sdc; routing, ir,
-  levels, goals and record have no result
-  (`runs/signoff_l1d_release.txt`). The command's ir check passed on
-  top-route-16 with the new shares (VSS 2.40%, VDD 1.43% against 2.55%);
-  it has not been run to the end on top-route-17.
-- Own checks of the same run: the floorplan checks of both levels, the
-  four-state reset check and the bank's scan shift passed; the top's scan
-  shift, the SLVT share and the flat timing did not run in it. Flat
-  timing of top-route-17 was run separately and passes (see the table).
+- `l1d_bank`: **SIGNOFF PASS** under the release bars, 29 checks
+  (`runs/signoff_l1d_bank_release.txt`).
+- `l1d`: **SIGNOFF PASS** under the release bars, 30 checks
+  (`runs/signoff_l1d_release.txt`), among them drc, lvs, routing, slack
+  (setup +9.2 ps at SS, hold +5.0 ps at FF, both modes), ir (VDD 1.43%,
+  VSS 2.40% against the top's 2.55%), power, goals and record.
+- Own checks of the same run, all passed: the floorplan checks of both
+  levels, the four-state reset check, scan shift through every chain of
+  both levels, the SLVT share and flat timing of both levels at all eight
+  positions (`runs/top_route.rst`, Release run of 2557c72).
+
+`make handoff` in the same checkout and build wrote the 26 hand-off views
+after two commits that change only the hand-off constraint writer
+(`6518443`, `a854a9d`; it stopped on the bank's budget table first).
 
 The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. One change
 has been made since, commit `d2cbdb7`, which makes every miss-queue
@@ -50,11 +49,10 @@ entry reachable (specification, section RTL freeze).
 ## Targets and results
 
 Figures come from the final layouts, runs bank-route-3 and top-route-17
-(flow of commit `0605bf6`; the clean checkout of `2aa5a20` rebuilt both
-identically), from the sign-off command's checks that ended in the
-clean-checkout run of `2aa5a20` (`runs/signoff_l1d_release.txt`,
-`runs/signoff_l1d_bank_release.txt`), and from the own checks named in
-each row. The bench figures are from the workload run of the testbench.
+(flow of commit `0605bf6`; the clean checkout of `2557c72` rebuilt both
+identically), from the sign-off command's release run of `2557c72`
+(`runs/signoff_l1d_release.txt`, `runs/signoff_l1d_bank_release.txt`),
+and from the own checks named in each row, run in the same target. The bench figures are from the workload run of the testbench.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -73,7 +71,7 @@ each row. The bench figures are from the workload run of the testbench.
 | bank starting utilization | 52% | 51.9% (outline at freeze) | bank-route-3, own check `bank-check` |
 | channels between banks | <= 12 um | 10.8 um | top-route-17 |
 | static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-3 |
-| static IR drop, top share | <= 2.55% | sign-off: VDD 1.43%, VSS 2.40% on top-route-16; no result yet on top-route-17 | top-route-16 |
+| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes) | top-route-17 |
 | bank clock pins balanced | within 20 ps | 7.9 ps at SS, 15.9 ps at FF (routed, flow) | top-route-17 |
 | die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-3, top-route-17 |
 | cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 27,376 after synthesis, 41,035 after layout | bank-route-3 |
@@ -104,11 +102,13 @@ Closed:
   Open);
 - the bank: GDS, Liberty views one corner a session, a balancing view for
   the top's tree, routed abstract, the outline at RTL freeze kept;
-  **SIGNOFF PASS l1d_bank** under the release bars in the clean-checkout run of `2aa5a20`; its cells by class (`make bank-cell-classes`): 41,035
+  **SIGNOFF PASS l1d_bank** under the release bars in the clean-checkout
+  run of `2557c72`; its cells by class (`make bank-cell-classes`): 41,035
   after layout against 42,939 on the first cut, 2,330 fewer hold cells;
-- the top: 25 checks of the sign-off command pass on top-route-17 in the clean-checkout run (drc, lvs, slack, electrical, clocks, power among them); routing, ir, goals and record have no result there (see Open); its static drop is judged by the sign-off
-  command against the top's share (2.55%), and `make ir-spread` stays as
-  the grid's design analysis;
+- the top on the rebudgeted bank (top-route-17): **SIGNOFF PASS l1d**
+  under the release bars in the same run; its static drop is judged by
+  the sign-off command against the top's share (2.55%), and
+  `make ir-spread` stays as the grid's design analysis;
 - the top's die within its goal (602.640 x 537.300 um, 323,798 um2);
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
@@ -132,12 +132,6 @@ Open:
   which costs some 80 ps at SS (specification, Rebudget from the flat
   run). Every position passes flat with the bank as built (see the
   table).
-- Release 1.1: the top has no sign-off verdict on top-route-17. Its
-  release run stopped when the disk filled (see Status); routing, ir,
-  levels, goals and record must be run again, with the top's scan shift,
-  SLVT share and `make handoff` from the same checkout. The hand-off
-  views, the integration notes' clock table and drop table are still
-  those of top-route-16.
 
 Weaknesses found and listed:
 - The top's global route leaves 57 tracks over the adjusted capacity on
@@ -168,25 +162,47 @@ Weaknesses found and listed:
 - `runs/signoff.csv` holds the full recording run of bank-route-3 and,
   for the top, the placement figures of top-route-17 (die, core and cell
   area); the top's other recorded figures (power, slack, wire length,
-  bench, cells and endpoints) are still those of top-route-15, since the
-  longer recording run of top-route-17 was stopped before its routing and
-  drop checks ended to make room for the release run. The release run's
-  record check compares top-route-17 with them (within 2%).
+  bench, cells and endpoints) are still those of top-route-15. The
+  release run's record check compared top-route-17 with them and passed
+  (all within 2%: power 649.0 against 647.8 mW, wire length 3.447 against
+  3.460 m, setup +9.2 against +11.1 ps). A recording run of top-route-17
+  alone was started after the release run.
 - The top's CI steps stop at synthesis and its early checks; the top's
   layout and sign-off run only in `make signoff`.
 
 ## Release 1.1
 
-Release 1.1 is not made. Its content is on main since commit `2aa5a20`:
-the miss queue with every entry reachable (`d2cbdb7`), the bank's
-outline kept at freeze (`46cc3a7`), the drop shares of the locked limits
-with the tool row removed (`474568d`, `0605bf6`), the rebudgeted bank
-(`c5fbc40`, bank-route-3) and the top rebuilt on it (top-route-17). The
-bank is signed off under the release bars at `2aa5a20`; the top is not
-(see Status and Open). CI (`bash .ci/run`) passed its seven steps on a
-clean clone of `2aa5a20` in about 14 minutes, with four cores for its
-sign-off steps while other runs shared the machine; the commits after it
-change records, documents and this README only.
+Release 1.1 is commit `2557c72`, the judged commit, and it is signed
+off at both levels: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with an empty build folder, 2 h 46 min, SIGNOFF PASS for
+`l1d_bank` and `l1d`, every own check passing. Tags do not travel with
+the repository, so the release is named by its commit. Its hand-off
+views come from `make handoff` in the same checkout and build, brought to
+commit `a854a9d`: the two commits after `2557c72` (`6518443`,
+`a854a9d`) fix the hand-off constraint writer, which no layout stage and
+no sign-off input reads, and the manifest names `a854a9d` with a clean
+working tree. Later commits change records, documents and this README.
+
+Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
+- the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
+  the pipeline note, and a testbench case that fills all eight entries
+  (`d2cbdb7`);
+- the bank's outline kept at RTL freeze (`46cc3a7`);
+- the drop shares of the locked limits (bank 0.45%, top 2.55%), with the
+  drop judged by the sign-off command alone (`474568d`, `0605bf6`);
+- the bank's port budgets derived from the flat run and applied for 23
+  of 24 groups (`c5fbc40`), the bank rebuilt on them (bank-route-3: 41,035
+  cells against 42,939) and the top rebuilt on that bank (top-route-17:
+  89,675 top cells against 91,570, global-route overflow 57 tracks on 52
+  edges against 64 on 63); flat port slack before and after by group in
+  `runs/port_budgets_top-route-17.txt`;
+- the hand-off constraints write the bank's budget table out line by
+  line (`6518443`, `a854a9d`).
+
+CI (`bash .ci/run`) passed its seven steps on a clean clone of `2aa5a20`
+in about 14 minutes, with four cores for its sign-off steps while other
+runs shared the machine; the commits after it change records, documents,
+this README and the hand-off constraint writer, which CI does not run.
 
 ## Release 1.0
 
@@ -222,7 +238,7 @@ The tools that each step runs, and their versions, are listed in
 `tools/README.rst`. The project needs the `signoff` command installed on
 the machine; only its SIGNOFF PASS counts as signed off. A full sign-off
 run of the top needs about 33 GB of memory and two and a half hours on 10 threads; `make signoff`
-from a clean checkout took 3 h 4 min on 15 cores (commit `e06557f`). The
+from a clean checkout took 2 h 46 min on 15 cores (commit `2557c72`). The
 top's run writes about 16 GB of reports; the run of `2aa5a20` stopped when
 the disk filled, so keep some 40 GB free for `make signoff`.
 
