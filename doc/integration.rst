@@ -140,17 +140,18 @@ straps of its rail under it (one at the die edges), at five points over
 
 The specification gives each rail 3% of static drop: 0.45% to the bank
 and 2.55% to the top, a split taken from the sign-off command's own
-figures at each level (specification, Layers). In the clean-checkout
-release run of top-route-16 (power run at the command's corner, the top
-646.9 mW in all, each bank 75.9 mW):
+figures at each level (specification, Layers). From the release run of
+commit 2557c72 on top-route-17 (power run at the command's corner, the
+top 649.0 mW in all, each bank 76.0 mW) and ``make ir-spread`` run in
+the same checkout on that run's power and drop results:
 
 =====================================================  ==========  ==========
 drop                                                   VDD         VSS
 =====================================================  ==========  ==========
 bank alone, its own run                                0.40%       0.37%
-top, each bank's current spread as its own run draws   0.99%       1.11%
+top, each bank's current spread as its own run draws   0.98%       1.10%
 it (own check ``ir-spread``, worst position)
-top, worst node anywhere (``ir-spread``: VDD at a      1.23%       1.11%
+top, worst node anywhere (``ir-spread``: VDD at a      1.06%       1.10%
 west-edge filler, VSS over ``u_bank4``)
 both levels at the worst position (``ir-spread``)      1.39%       1.48%
 top, the sign-off command's model (each bank's         1.43%       2.40%
@@ -158,8 +159,7 @@ current at the middle of its strap pins)
 =====================================================  ==========  ==========
 
 The last row is the figure that sign-off judges against the top's
-share. The drop run of top-route-17 has no result yet (its release run
-stopped when the disk filled). A chip grid that feeds ``l1d`` other than by these bumps must be
+share. A chip grid that feeds ``l1d`` other than by these bumps must be
 checked again with its own feed points.
 
 Clock

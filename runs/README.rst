@@ -282,7 +282,7 @@ macros.
      - bank_route.rst
    * - bank-route-3
      - l1d_bank
-     - GDS (applied budgets, miss queue with ROOM_MIN = 4, outline at freeze); full sign-off
+     - GDS (applied budgets, miss queue with ROOM_MIN = 4, outline at freeze); full sign-off; SIGNOFF PASS under the release bars (clean checkout of 2557c72)
      - +30.9 (flow)
      - 0
      - +10.2 (FF, flow)
@@ -292,7 +292,7 @@ macros.
      - bank_route.rst
    * - top-route-17
      - l1d
-     - GDS on bank-route-3; flat timing; sign-off
+     - GDS on bank-route-3; flat timing; SIGNOFF PASS under the release bars (clean checkout of 2557c72)
      - +8.7 (flow)
      - 0
      - +5.0 (FF, flow)
