@@ -199,10 +199,10 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the hand-off constraints write the bank's budget table out line by
   line (`6518443`, `a854a9d`).
 
-CI (`bash .ci/run`) passed its seven steps on a clean clone of `2aa5a20`
-in about 14 minutes, with four cores for its sign-off steps while other
-runs shared the machine; the commits after it change records, documents,
-this README and the hand-off constraint writer, which CI does not run.
+CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
+a clean clone of `f0e33a5`, the records of the release, in 8 minutes,
+with four cores for its sign-off steps while a recording run shared the
+machine.
 
 ## Release 1.0
 
