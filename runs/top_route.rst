@@ -749,3 +749,56 @@ working tree clean). The four literal constraint files read back equal
 to the committed ones (7,326 and 7,325 constraints for the bank's two
 modes, 9,024 and 9,023 for the top's), and ``make handoff-sdc-faults``
 still fails the bank's copy without its reference pin.
+
+Mutant survivors of the top's draw
+----------------------------------
+
+The top's draw of the release run (all 28 of 30, control 16 of 20, both
+over their bars) leaves six survivors. None of them shows at a port of
+``l1d`` under legal stimulus, so no test was added. Each claim was probed
+in a scratch copy of the RTL (monitors only, all twelve testbench runs,
+counts summed over the runs; the copy is not kept), and a scratch copy
+of the testbench folded every output port into one hash a cycle: with
+each of the six mutants on, all twelve runs gave the unmutated design's
+hashes, while mutant 0, which passes the workload run, changed them.
+There is no formal proof of any of the six.
+
+- **93, l2_port.sv:157, stage 0 ``head_load`` without ``skid_valid |
+  accept``.** The extra loads come only when neither the second entry
+  nor a new request loads the stage, so the stage is empty at the next
+  edge, and the head is read only while the stage is valid. Probe:
+  218,761 extra loads, none leaving the stage valid; at 13,185 takes by
+  stage 1 a copy loaded as the mutant loads was equal every time.
+- **95, bank_ctl.sv:58, ``keep_kind`` always 1 in bank 0.** A kind
+  outside the four kept ones reaches a bank only as beat 1, in the cycle
+  after the bank took beat 0, when its ``fill_ready`` is low. Probe:
+  5,952 such offers to bank 0 (47,838 over all banks), ``fill_ready``
+  high in none.
+- **102, fill_port.sv:151, ``head_ok`` without ``~beat1_pending``.**
+  While beat 1 is pending the head is that beat and the cache is synced,
+  since the L2 must send beat 1 right after beat 0; the mutant then only
+  raises ``drop``, which feeds only ``leave``, already high. Probe:
+  47,838 pending cycles, the head another packet in none, and a copy of
+  the decode with the mutant's ``head_ok`` differing in no cycle.
+- **27, miss_queue.sv:403, bank 5 entry 0 ``renewing`` without
+  ``renew``.** The ``older`` bits that it corrupts are read only when a
+  load replays unpinned, and every load replay is pinned: a load is woken
+  only by a fill, which pins it at the same edge until its replay has
+  compared. This holds while the L2 echoes only a store's entry. Probe:
+  ``renewing[0]`` differed 117,527 times in bank 5; 5,111 load replays
+  there (49,904 in all banks), none unpinned; the hold decision on a load
+  differed in no cycle.
+- **105, miss_queue.sv:451, ``waiting`` without ``!target_answered``.**
+  The dead path of the bank draw's survivor 27 (bank routing record,
+  Mutant survivors): 2,151 merge allocations, none with
+  ``target_answered``.
+- **16, bank_ctl.sv:190, ``free_after[1]`` inverted in ``free_after >=
+  ROOM_MIN``.** With ``ROOM_MIN`` = 4 the comparison reads only bits 5
+  to 2, so bit 1 never changes ``room``. Probe: no difference in
+  1,968,400 bank cycles, with both outcomes seen (19,403 cycles of bank 5
+  not ready).
+
+Survivors 93, 95, 102 and 27 point at terms that serve no function under
+the interface's rules (stage 0's load condition, the kind filter, the
+beat-1 term of the head check and the ``older`` renewal). They are left
+as they are: the RTL is frozen for release 1.1.

@@ -157,8 +157,12 @@ Weaknesses found and listed:
   mode: chains are stitched by location, so links join registers on
   different gated subtrees. Stitching by clock subtree would remove most
   of them; it is not done (`runs/bank_route.rst`).
-- Five bank-level mutants survive, none visible at a port of `l1d`
-  (`runs/bank_route.rst`); the top draw passes.
+- Five mutants of the bank's draw and six of the top's survive, none
+  visible at a port of `l1d` under legal stimulus by the argument and
+  probe counts recorded for each (`runs/bank_route.rst`,
+  `runs/top_route.rst`); there is no formal proof of them. Both draws
+  pass their bars. Four of the top's survivors sit on terms that serve no
+  function under the interface's rules, left in the frozen RTL.
 - `runs/signoff.csv` holds the full recording run of bank-route-3 and,
   for the top, the placement figures of top-route-17 (die, core and cell
   area); the top's other recorded figures (power, slack, wire length,
