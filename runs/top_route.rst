@@ -802,3 +802,13 @@ Survivors 93, 95, 102 and 27 point at terms that serve no function under
 the interface's rules (stage 0's load condition, the kind filter, the
 beat-1 term of the head check and the ``older`` renewal). They are left
 as they are: the RTL is frozen for release 1.1.
+
+Recording run of top-route-17
+-----------------------------
+
+``signoff run signoff/l1d.toml --record`` on top-route-17 alone, after
+the release run, 2 h 33 min on 12 threads: SIGNOFF PASS, 29 checks
+(``runs/signoff_l1d.txt``). It wrote the top's figures of the released
+layout into ``runs/signoff.csv``: power 649.0 mW (647.8 before, from
+top-route-15), setup +9.2 ps (+11.1), hold +5.0 ps (+4.7), wire length
+3.447 m (3.460).

@@ -113,6 +113,9 @@ Closed:
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
   width;
+- `runs/signoff.csv` from recording runs of each level's released
+  layout, each a run of its own (bank-route-3: SIGNOFF PASS, 28 checks;
+  top-route-17: SIGNOFF PASS, 29 checks, `runs/signoff_l1d.txt`);
 - hand-off views (`make handoff`, with a manifest) and the integration
   notes (`doc/integration.rst`), including how to derive the bank's
   budgets for another top;
@@ -163,14 +166,6 @@ Weaknesses found and listed:
   `runs/top_route.rst`); there is no formal proof of them. Both draws
   pass their bars. Four of the top's survivors sit on terms that serve no
   function under the interface's rules, left in the frozen RTL.
-- `runs/signoff.csv` holds the full recording run of bank-route-3 and,
-  for the top, the placement figures of top-route-17 (die, core and cell
-  area); the top's other recorded figures (power, slack, wire length,
-  bench, cells and endpoints) are still those of top-route-15. The
-  release run's record check compared top-route-17 with them and passed
-  (all within 2%: power 649.0 against 647.8 mW, wire length 3.447 against
-  3.460 m, setup +9.2 against +11.1 ps). A recording run of top-route-17
-  alone was started after the release run.
 - The top's CI steps stop at synthesis and its early checks; the top's
   layout and sign-off run only in `make signoff`.
 
@@ -186,6 +181,11 @@ commit `a854a9d`: the two commits after `2557c72` (`6518443`,
 `a854a9d`) fix the hand-off constraint writer, which no layout stage and
 no sign-off input reads, and the manifest names `a854a9d` with a clean
 working tree. Later commits change records, documents and this README.
+The release run's record check compared top-route-17 with the figures
+then in `runs/signoff.csv`, where the top's power, slack and wire length
+were still top-route-15's (all within 2%: power 649.0 against 647.8 mW,
+wire length 3.447 against 3.460 m, setup +9.2 against +11.1 ps); the
+recording run of top-route-17 came after the release run.
 
 Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
