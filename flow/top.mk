@@ -10,7 +10,7 @@ TOP_SCRIPTS := flow/top/settings.tcl flow/top/libraries.tcl flow/extraction.tcl 
 TOP_BANK_LEF ?= $(BANK_BUILD)/l1d_bank.lef
 TOP_BANK_STAMP := $(if $(filter $(BANK_BUILD)/l1d_bank.lef,$(TOP_BANK_LEF)),$(BANK_BUILD)/abstract.stamp)
 
-# The bank's timing views, one Liberty file a corner, for the stages from the clock tree on.
+# The bank's timing views, one Liberty file a corner. Every stage reads the balancing views.
 TOP_BANK_VIEWS ?= $(BANK_BUILD)/views
 TOP_VIEWS_STAMP := $(if $(filter $(BANK_BUILD)/views,$(TOP_BANK_VIEWS)),$(BANK_BUILD)/views.stamp)
 TOP_VIEW_FILES = $(foreach corner,SS FF,$(TOP_BANK_VIEWS)/l1d_bank_$(corner).lib $(TOP_BANK_VIEWS)/l1d_bank_$(corner)_balance.lib)
@@ -65,8 +65,8 @@ $(TOP_BUILD)/synth.stamp: $(TOP_BUILD)/synth.hash
 
 # FLOORPLAN
 # Die, bank placement, taps, pins and the scan swap, then the power grid.
-$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.stamp $(TOP_BANK_STAMP) FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/synth/l1d.v $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_SCRIPTS) flow/top/floorplan.tcl \
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.stamp $(TOP_BANK_STAMP) $(TOP_VIEWS_STAMP) FORCE
+	$(call input_hash,$@,$(TOP_BUILD)/synth/l1d.v $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/floorplan.tcl \
 	  flow/bank/scan_swap.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.hash
@@ -84,8 +84,8 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/pdn.hash
 
 # PLACEMENT
 # Column taps on the broadcast buses, global placement, scan stitching, repair and legalization.
-$(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.stamp FORCE
-	$(call input_hash,$@,$(TOP_BUILD)/pnr/pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/top/place.tcl \
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.stamp $(TOP_VIEWS_STAMP) FORCE
+	$(call input_hash,$@,$(TOP_BUILD)/pnr/pdn.odb $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_SCRIPTS) flow/top/place.tcl \
 	  flow/top/scan_stitch.tcl flow/top/shift_mode.tcl,$(PNR) $(THREADS))
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.hash
