@@ -96,10 +96,11 @@ Rules
 -----
 
 - Slot rule. Every access that the bank has taken into its request
-  register completes in its fixed slot. Fills, store write-backs, echoes
-  and walks wait for slots that the bank has kept free by lowering
-  ``req_ready``; a waiting packet stays in the fill buffer and keeps
-  ``fill_ready`` low.
+  register completes in its fixed slot. Fills and invalidate-by-ASID
+  walks wait for slots that the bank has kept free by lowering
+  ``req_ready``, store write-backs use the data slot that the router
+  keeps free, and echoes and flushes use no lookup slot. A waiting packet
+  stays in the fill buffer and keeps ``fill_ready`` low.
 - A fill, echo or walk does not start while a store is between its tag
   read and its write-back.
 - A fill looks up the directory by PA. A hit names the alias slot, which
@@ -120,7 +121,9 @@ Rules
   A fill whose set has every way pinned or reserved waits likewise.
 - A store that hits an unpinned slot updates the copy, and its miss-queue
   entry records the slot it updated. Any invalidation or refill of that
-  slot clears the record. A store does not update the copy when an older
+  slot clears the record. A lookup in cycle 2 already counts the record
+  as cleared by an invalidation that lands at the end of that cycle, since
+  its hit sees that invalidation too. A store does not update the copy when an older
   store of the same name still awaits its echo without having updated
   it (a reader would otherwise see the younger bytes without the older),
   or when the slot is being invalidated in the same cycle.
@@ -155,6 +158,15 @@ Rules
   replays only: the woken loads of that read hit it, no other lookup
   does, and the slot is hidden from every lookup when its pin clears.
   A load never merges into a stale read.
+- Shared fills. A fill installs its slot for replays only, as a stale
+  fill does, when the bank has another line read of the same VA line
+  outstanding, under any ASID. The other read can be performed after a
+  store that the fill predates, and a later load that hit the fill's copy
+  would return older data than a load waiting for that read. The check
+  is made in the fill's write cycle, so it counts the read that the
+  compare stage allocates in the fill's start cycle; no other read can
+  allocate before the line is visible, because the fill starts with the
+  request register empty and no access on the way.
 - Walks. A flush clears all 128 slot valid bits and all directory valid
   bits in one cycle. An invalidate by ASID reads the four tag macros at
   each of the 32 sets (32 cycles with ``req_ready`` low) and invalidates

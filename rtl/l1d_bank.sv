@@ -156,6 +156,7 @@ module l1d_bank
   logic                     pin_dir_match;
   logic                     victim_blocked;
   logic                     fill_stale;
+  logic                     fill_shared;
   logic                     dir_read;
   logic                     fill_pending;
   logic                     fill_write;
@@ -265,6 +266,7 @@ module l1d_bank
     .fill_asid          (fill_asid),
     .fill_global        (packet_global),
     .fill_stale         (fill_stale),
+    .fill_shared        (fill_shared),
     .victim_pinned      (victim_pinned),
     .fill_write         (fill_write),
     .fill_install       (fill_install),
@@ -385,6 +387,7 @@ module l1d_bank
     .fill_line          (fill_line),
     .fill_asid          (fill_asid),
     .fill_stale         (fill_stale),
+    .fill_shared        (fill_shared),
     .echo_dir           (echo_dir),
     .echo_keep          (echo_keep),
     .echo_keep_set      (echo_keep_set),

@@ -52,6 +52,7 @@ module miss_queue
   output logic [VA_LINE_W-1:0]     fill_line,
   output logic [ASID_W-1:0]        fill_asid,
   output logic                     fill_stale,
+  output logic                     fill_shared,
   input  logic                     echo_dir,
   output logic                     echo_keep,
   output logic [SET_W-1:0]         echo_keep_set,
@@ -131,6 +132,7 @@ module miss_queue
   logic [MQ_DEPTH-1:0]      own;              // read of a held load, never merged into
   logic [MQ_DEPTH-1:0]      queued;           // in the send order
   logic [MQ_DEPTH-1:0]      before_config;    // queued when the last configuration packet arrived
+  logic [MQ_DEPTH-1:0]      slot_lost;        // slot invalidated or refilled at this edge
 
   logic [MQ_DEPTH-1:0]      is_store;
   logic [MQ_DEPTH-1:0]      sends;
@@ -168,9 +170,11 @@ module miss_queue
   assign read_match   = valid & sends & ~is_store & ~answered & ~stale & ~own & same_name;
 
   // A store is still unanswered here in its echo's compare cycle, so a load
-  // that compares while the echo's invalidation lands is held.
+  // that compares while the echo's invalidation lands is held. The hit sees
+  // the invalidations that land at the end of this cycle, so a store whose
+  // slot is lost at that edge no longer counts as having updated it.
   assign store_match  = valid & is_store & ~answered & same_name;
-  assign block_match  = store_match & ~updated;
+  assign block_match  = store_match & ~(updated & ~slot_lost);
   assign replay_match = block_match & older[lookup_index];
 
   assign same_as_compare = (lookup_line == {compare_tag, compare_set}) & (lookup_asid == compare_asid);
@@ -380,7 +384,6 @@ module miss_queue
   logic [MQ_DEPTH-1:0] releasing;
   logic [MQ_DEPTH-1:0] waking;
   logic [MQ_DEPTH-1:0] fill_waking;
-  logic [MQ_DEPTH-1:0] slot_lost;
   logic [MQ_DEPTH-1:0] covered;
   logic [MQ_DEPTH-1:0] pushing;
   logic [MQ_DEPTH-1:0] sending;
@@ -555,6 +558,31 @@ module miss_queue
   assign fill_line  = line[packet_index];
   assign fill_asid  = asid[packet_index];
   assign fill_stale = stale[packet_index];
+
+  // READS OF THE FILLED LINE
+  // Another read of the same VA line, under any ASID since a global line
+  // hits under every one, may be performed after a store that this fill
+  // predates, and a load waiting for it must not be overtaken by a later
+  // one that hits this fill's copy. Such a fill installs for its own woken
+  // loads only. Reads can allocate until the compare in the fill's start
+  // cycle, so the check is made in its write cycle.
+  logic [MQ_DEPTH-1:0] line_reads;
+  logic                line_read_allocating;
+
+  for (genvar entry = 0; entry < MQ_DEPTH; entry++) begin : g_line_read
+    assign line_reads[entry] = valid[entry] & sends[entry] & !is_store[entry] & !answered_now[entry] &
+                               (line[entry] == fill_line);
+  end
+
+  assign line_read_allocating = alloc_read & ({compare_tag, compare_set} == fill_line);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_shared <= 1'b0;
+    end else if (fill_write) begin
+      fill_shared <= (|line_reads) | line_read_allocating;
+    end
+  end
 
   assign echo_keep     = updated[packet_index];
   assign echo_keep_set = slot_set[packet_index];

@@ -42,6 +42,7 @@ module tag_stage
   input  logic [ASID_W-1:0]        fill_asid,
   input  logic                     fill_global,
   input  logic                     fill_stale,
+  input  logic                     fill_shared,
   input  logic [3:0]               victim_pinned,
   input  logic                     fill_write,
   input  logic                     fill_install,
@@ -97,9 +98,10 @@ module tag_stage
   end
 
   // REPLAY-ONLY SLOTS
-  // A stale fill installs its line for its own woken loads only. Every other
-  // lookup sees the slot as invalid, which is what the invalidation after
-  // the last of those replays would give.
+  // A stale fill, and one whose line another outstanding read also fetches,
+  // installs its line for its own woken loads only. Every other lookup sees
+  // the slot as invalid, which is what the invalidation after the last of
+  // those replays would give.
   logic [31:0][3:0] replay_only;
   logic             fill_hidden;
   logic [3:0]       visible;
@@ -108,7 +110,7 @@ module tag_stage
     if (reset) begin
       replay_only <= '0;
     end else if (fill_install) begin
-      replay_only[fill_set][fill_way] <= fill_hidden;
+      replay_only[fill_set][fill_way] <= fill_hidden | fill_shared;
     end
   end
 
