@@ -58,7 +58,8 @@ port                     dir  width  meaning
 ``mreq_wdata``           out  512
 ``mreq_wmask``           out  64
 ``mreq_drained``         out  1      flop; every entry that was queued when the last
-                                     configuration packet arrived has been sent
+                                     configuration packet arrived has been sent; high
+                                     from reset until the first packet
 ``scan_en``              in   1
 ``scan_in``              in   2      two scan chains
 ``scan_out``             out  2
@@ -83,12 +84,12 @@ The router uses registered copies of ``req_ready`` and
 ``req_replay_want``. A bank must therefore take up to two accesses after
 it lowers either. ``req_ready`` gates new accesses only. The router sends
 a replay grant to a bank that shows ``req_replay_want[p]``, whatever
-``req_ready`` shows, and sends that bank no second grant for port p in
-the two cycles after one. A replay never needs a new miss-queue entry,
+``req_ready`` shows, and sends that bank no second replay grant for port
+p in the two cycles after one; new accesses may follow. A replay never needs a new miss-queue entry,
 so a full queue never blocks the replays that empty it. A bank keeps
 ``req_replay_want[p]`` high until a grant has taken its replay, so a
 grant always finds a replay waiting. When the bank needs its macros for
-a fill, an echo or a walk it lowers ``req_ready`` and
+a fill or an invalidate-by-ASID walk it lowers ``req_ready`` and
 ``req_replay_want`` together.
 
 Arbitration for a port: a replay wins over a new request, replays rotate

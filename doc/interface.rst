@@ -92,7 +92,8 @@ L2 request kinds
 code  kind                 fields used
 ====  ===================  ==============================================
 0     line read            id, asid, addr (VA[6] is 0)
-1     store                id, asid, addr, wdata, wmask
+1     store                id, asid, addr, wdata, wmask; wdata bytes
+                           outside wmask have no meaning
 2     configuration ack    none; acknowledges the oldest configuration packet
 3     sync                 none; sent once after every reset
 ====  ===================  ==============================================
@@ -124,12 +125,16 @@ A load returns the 64 bytes of its half line on the response port of the
 port that took it, with its id. A load that hits answers in cycle 7 when
 nothing contends. A load that misses sends a line read to the L2, unless a
 read of the same line under the same name is already outstanding in its
-bank, in which case it waits for that read. When the fill has installed
+bank, in which case it waits for that read. It does not wait for a stale
+read (see Configuration packets) or for a read that a held load sent of
+its own (see Requests to one address or resource). When the fill has installed
 the line, every load that waited for it looks the line up again through a
 replay slot and answers from the cache. The filled slot is pinned until
 those loads have replayed: nothing removes or updates it meanwhile. Responses on one port can
 therefore come in another order than their requests. The LSU must not
-reuse an id on a port until its response has come back.
+reuse an id on a port until its response has come back. The LSU must take
+responses on each port without waiting for the other port or for a
+request to be taken.
 
 A hit needs a valid line whose tag equals VA[47:15] and whose ASID equals
 the request's, or whose global bit is set.
@@ -158,32 +163,39 @@ Fills and the reverse directory
 A fill always installs its line, in the set and way that its bank chose
 when its first beat arrived. A fill of a read that was outstanding when a
 configuration packet arrived installs its line for its waiting loads only
-(see below). The reverse directory
+(see below), and so does a fill while its bank has another line read of
+the same VA line outstanding, under any ASID. The reverse directory
 keeps each physical line in at most one slot of the cache. A fill whose
 physical line is already cached under another name first invalidates that
 copy. Where the directory set of the line is full, a directory victim is
 taken and its slot invalidated.
 
 Victims are chosen by tree pseudo-LRU among the four ways of the set,
-with invalid ways first. A way that a fill has chosen and not yet
-written is never chosen by another fill.
+with invalid ways first. Every hit and every fill updates the pseudo-LRU
+bits (a store acknowledgement may as well). The lowest free way goes
+first, and where the pseudo-LRU way is pinned or reserved, the lowest
+other way. A way that a fill has chosen and not yet written is never
+chosen by another fill.
 
 Configuration packets
 ---------------------
 
 A flush invalidates every line of every bank. An invalidate by ASID
 invalidates every line whose ASID equals data[11:0] and whose global bit
-is clear. The fill channel takes no further packet until every bank has
-finished its walk. Every line read that is outstanding when the packet
-arrives is marked stale (for a flush every read, for an invalidate by
-ASID the reads of that ASID). A stale fill ends the read and installs the
+is clear. Packets that the fill channel takes meanwhile (at most three
+beats) wait in the cache until every bank has finished its walk. Every
+line read that a bank has allocated by the end of the cycle in which it
+takes the packet (cycle 1 without contention) is marked stale (for a
+flush every read, for an invalidate by ASID the reads of that ASID); a
+later load does not wait for a stale read but sends its own. A stale fill ends the read and installs the
 line for the loads that waited for it only: they hit it in their
 replays, and the slot is invalidated once they have all replayed. No
 other lookup hits it. The acknowledgement (L2 request kind 2) goes out
 after every bank has finished its walk and has sent every miss-queue
 entry that was queued when the packet arrived, and it reaches the L2
 behind all of those entries. Packets are acknowledged in the order they
-arrive.
+arrive. A load taken after the acknowledgement returns no data of the old
+translation; one taken before it may return either.
 
 Acknowledgement latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,10 +229,11 @@ banks held, acknowledgement loaded       6      39
 offered on ``l2_req``                    7      40
 =======================================  =====  ==================
 
-A walk starts only once the bank's request register and compare stage are
-empty, so lookups that a bank takes before its ``req_ready`` falls in
-cycle 2 delay its walk and the acknowledgement by up to 2 cycles
-(cycle 42). A queued entry holds
+Lookups delay only an invalidate-by-ASID walk (cycle 42); a flush is
+acknowledged by cycle 7 with them. An invalidate-by-ASID walk starts once
+the bank's request register and compare stage are empty, so the lookups
+that a bank takes before its ``req_ready`` falls in cycle 2 delay it by up
+to 2 cycles. A queued entry holds
 the acknowledgement until it has left its bank. The bank's drained flag
 rises one cycle later and the configuration control's copy of it one
 cycle after that, so the banks are held from the third cycle. Meanwhile
@@ -253,9 +266,10 @@ answer (see below).
 
 After reset the cache first sends a sync request (kind 3). It sends no
 other L2 request, and drops every fill-channel packet it receives other
-than a sync answer, until the sync answer has arrived. A sync answer that
-arrives before the cache's sync request has been accepted by the L2 is
-dropped, and so is a sync answer that arrives when none is awaited. No
+than a sync answer, until the sync answer has arrived. A sync answer
+transferred before the cycle in which the L2 takes the sync request is
+dropped; one in that cycle or later ends the wait. A sync answer that
+arrives when none is awaited is dropped as well. No
 LSU request is accepted until the sync answer has arrived; a
 miss waits in its miss queue until the sync answer has arrived.
 
@@ -290,12 +304,13 @@ case                                        outcome
 both LSU ports to one bank in one cycle     one goes on, the other waits one or more cycles;
                                             the port that lost the last conflict wins. Both
                                             complete. The order between ports is free.
-load after load, one port, one line         both return the same data unless a store to the
-                                            line was taken between them
+load after load, one port, one name         the later load returns no older data than the
+                                            earlier
 store, then load of the same half line,     the load returns the store's bytes
 same name, port 0
-store, then load of the same line on        order free until the store is acknowledged
-port 1, or under another name
+store, then load of the same line on        order free until the store is acknowledged, or,
+port 1, or under another name               for a load of the same name, until the store has
+                                            reached the L2
 load on port 1, then store to the same      order free: the two ports are independent
 line on port 0                              streams, and a load waiting at its port can see
                                             a store taken later on the other port
