@@ -27,6 +27,7 @@ package l2_model;
     longint          t_taken;
     longint          t_asked;           // the LSU request behind it was taken
     longint          t_due;
+    longint          t_answer = -1;     // beat 0 or echo on the fill channel
     bit              answered;
   endclass
 
@@ -63,6 +64,7 @@ package l2_model;
     bit              hold_sync;              // keep the sync answer back too
     bit              stray_sync;             // send one sync answer that answers no request
     bit              held[longint unsigned]; // lines whose answers wait
+    int              passes[longint unsigned]; // answers that a held line may still send
     longint          release_at[longint unsigned];
 
     // request state
@@ -125,6 +127,13 @@ package l2_model;
 
     function void release_line_at(longint unsigned line, longint when);
       release_at[line] = when;
+    endfunction
+
+    // A held line sends its next count answers, the first chosen no earlier
+    // than cycle when, and stays held after them.
+    function void pass_line(longint unsigned line, int count, longint when = -1);
+      passes[line] = count;
+      if (when >= 0) release_at[line] = when;
     endfunction
 
     function cfg_packet send_flush();
@@ -238,6 +247,7 @@ package l2_model;
       case (fill_kind)
         BEAT0: begin
           beat0_cycles.push_back(sb.cycle);
+          fill_req.t_answer = sb.cycle;
           if (sb.fill_channel_live()) sb.fills_taken++;
         end
         BEAT1: begin
@@ -246,6 +256,7 @@ package l2_model;
           by_id[fill_req.id] = null;
         end
         ECHO: begin
+          fill_req.t_answer = sb.cycle;
           fill_req.answered = 1;
           by_id[fill_req.id] = null;
           if (sb.fill_channel_live()) begin
@@ -378,7 +389,7 @@ package l2_model;
       if (hold_all) return;
       foreach (lines[k]) begin
         if (lines[k].list.size() == 0) continue;
-        if (held.exists(k)) continue;
+        if (held.exists(k) && !passes.exists(k)) continue;
         if (release_at.exists(k) && release_at[k] > sb.cycle) continue;
         if (lines[k].list[0].t_due > sb.cycle) continue;
         ready_lines.push_back(k);
@@ -388,6 +399,10 @@ package l2_model;
       line = ready_lines[pick];
       queue_of = lines[line];
       r        = queue_of.list.pop_front();
+      if (passes.exists(line)) begin
+        passes[line]--;
+        if (passes[line] <= 0) passes.delete(line);
+      end
       if (queue_of.list.size() == 0) begin
         lines.delete(line);
         if (release_at.exists(line)) release_at.delete(line);
