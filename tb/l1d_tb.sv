@@ -592,6 +592,35 @@ module l1d_tb;
     return 1;
   endfunction
 
+  // The L2's record of a store, or null before the store reaches it.
+  function automatic l2_request request_of(lsu_op store);
+    for (int i = l2.taken.size() - 1; i >= 0; i--)
+      if (l2.taken[i].store_op == store) return l2.taken[i];
+    return null;
+  endfunction
+
+  task automatic wait_answer(l2_request request, string what, int limit = 2000);
+    int n = 0;
+    while (request.t_answer < 0) begin
+      @(negedge clk);
+      n++;
+      if (n > limit) begin
+        sb.error($sformatf("%s: L2 request va %h not answered", what, {request.addr, 6'b0}));
+        finish_test();
+      end
+    end
+  endtask
+
+  // Another name of the same physical page in the same VA sets.
+  function automatic mapping same_set_alias(mapping of, logic [11:0] asid);
+    logic [35:0] vpn;
+    do begin
+      vpn      = rng.next64();
+      vpn[2:0] = of.vpn[2:0];
+    end while (!sb.vpn_free(vpn));
+    return sb.add_page(asid, vpn, of.ppn, 0, of.load_only);
+  endfunction
+
   // Six lines of a page in the banks other than this one, for port 1 hits.
   function automatic void filler_lines(mapping page, int bank, output logic [47:0] lines[6]);
     for (int k = 0; k < 6; k++) lines[k] = va_of(page, k % 4, (bank + 1 + k) % 8, k / 4);
@@ -1313,6 +1342,99 @@ module l1d_tb;
         if (stream[i].t_accept != stream[i - 1].t_accept + 1)
           sb.error($sformatf("echo beside a stream: port 1 load taken %0d cycles after the one before (echo at %0d, load at %0d)",
                              stream[i].t_accept - stream[i - 1].t_accept, store.t_echo, stream[i].t_accept));
+    end
+
+    // Store S of N, full mask, hits N's copy and updates it, while a plain
+    // read of N sent before S is held at the L2. The echo of an older store
+    // through the alias A, in N's set, arrives e cycles after S and removes
+    // that copy, and a port 0 load L of S's half line follows S by d cycles.
+    // L must return S's bytes. The echo's invalidation lands in L's tag read
+    // for one pair (e, d) that depends on the pipeline, so the sweep covers
+    // e = 0 to 5 with d = 6 and 7.
+    begin
+      bit covered[int];
+      int lost;
+      l2.delay_min = 1;
+      l2.delay_max = 4;
+      lost = 0;
+      for (int c = 0; c < 12; c++) begin
+        mapping          page;
+        mapping          other;
+        logic [47:0]     va;
+        logic [47:0]     va_other;
+        longint unsigned line;
+        lsu_op           first;
+        lsu_op           ahead;
+        lsu_op           alias_store;
+        lsu_op           plain;
+        lsu_op           store;
+        lsu_op           load;
+        l2_request       own_read;
+        l2_request       plain_read;
+        l2_request       alias_request;
+        int              e;
+        int              d;
+        longint          start;
+        e = c / 2;
+        d = 6 + c % 2;
+        flush_cache("store lost to an alias echo");
+        page     = new_page(asid_b, c / 4, 0, 0, c % 8);
+        other    = same_set_alias(page, asid_b);
+        va       = va_of(page, c % 4, c % 8, 0);
+        va_other = va_of(other, c % 4, c % 8, 1);
+        line     = line_of(page, va);
+        l2.hold_line(line);
+
+        // own read behind an unechoed store of N, then a store through A
+        first = lsu[0].push(random_store(asid_b, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
+        wait_received(first, "store lost to an alias echo");
+        ahead = lsu[0].push(new_load(0, asid_b, va, "load held behind the store of N"));
+        wait_reads(sb.l2_reads + 1, "store lost to an alias echo");
+        own_read = l2.taken[l2.taken.size() - 1];
+        alias_store = lsu[0].push(random_store(asid_b, va_other, "store through the alias"));
+        wait_received(alias_store, "store lost to an alias echo");
+        l2.pass_line(line, 1);
+        wait_done(first, "store lost to an alias echo");
+        cycles(10);
+
+        // plain read of N, held until after L; the own read installs N
+        plain = lsu[0].push(new_load(0, asid_b, va, "plain read of N"));
+        wait_reads(sb.l2_reads + 1, "store lost to an alias echo");
+        plain_read = l2.taken[l2.taken.size() - 1];
+        l2.pass_line(line, 1);
+        wait_done(ahead, "store lost to an alias echo");
+        cycles(10);
+
+        // S in cycle start + 1, the alias echo e cycles later, L d cycles after S
+        start = cycle;
+        store = lsu[0].push(new_store(asid_b, va, rng.bits512(), '1, "store hit on N"));
+        l2.pass_line(line, 1, start + e);
+        while (cycle < start + d) cycles(1);
+        load = lsu[0].push(new_load(0, asid_b, va, "load of N after the store"));
+        cycles(30);
+        l2.release_line(line);
+        wait_done(load, "store lost to an alias echo");
+        drain("store lost to an alias echo");
+
+        alias_request = request_of(alias_store);
+        if (alias_request != null && alias_request.t_answer == store.t_accept + e &&
+            load.t_accept == store.t_accept + d && own_read.t_answer >= 0 &&
+            own_read.t_answer < store.t_accept && ahead.t_done < store.t_accept &&
+            plain_read.t_answer > load.t_accept)
+          covered[c] = 1;
+        if (!has_bytes(load.rsp_data, store)) begin
+          lost++;
+          sb.error($sformatf("store lost to an alias echo: port 0 load in bank %0d taken %0d cycles after the store lacks its bytes (store %0d, alias echo %0d, load answered %0d)",
+                             c % 8, load.t_accept - store.t_accept, store.t_accept,
+                             alias_request != null ? alias_request.t_answer : -1, load.t_done));
+        end
+      end
+      $display("hazards: store lost to an alias echo, %0d of 12 alignments set up, %0d loads without the store's bytes",
+               covered.num(), lost);
+      for (int c = 0; c < 12; c++)
+        if (!covered.exists(c))
+          sb.error($sformatf("store lost to an alias echo: echo %0d and load %0d cycles after the store not set up",
+                             c / 2, 6 + c % 2));
     end
   endtask
 
