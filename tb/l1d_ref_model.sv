@@ -110,7 +110,7 @@ package l1d_ref_model;
   class scoreboard;
     longint          cycle;
     int              errors;
-    int              error_limit = 12;
+    int              error_limit = 40;
     int              epoch;
     int              verbose;
 

@@ -1436,6 +1436,109 @@ module l1d_tb;
           sb.error($sformatf("store lost to an alias echo: echo %0d and load %0d cycles after the store not set up",
                              c / 2, 6 + c % 2));
     end
+
+    // Two port 1 loads of one name, the second taken after the first. The
+    // first load's read goes to the L2 behind a full store S, while an older
+    // read of the line, performed before S, installs a copy before S's echo.
+    // The second load, taken 3 to 10 cycles after that fill's beat 0, must
+    // not return older data than the first. In the alias group both reads
+    // are reads of their own behind an unechoed store of N and S goes through
+    // the alias B. In the global group S and the older read use the name
+    // under ASID B and both loads the name under ASID A, so the first load
+    // cannot merge into the older read.
+    begin
+      int set_up[2];
+      int older_data[2];
+      set_up     = '{0, 0};
+      older_data = '{0, 0};
+      for (int c = 0; c < 16; c++) begin
+        bit              global_case;
+        string           what;
+        int              offset;
+        mapping          page;
+        mapping          other;
+        logic [47:0]     va;
+        logic [47:0]     va_store;
+        logic [11:0]     asid_store;
+        logic [11:0]     asid_ahead;
+        longint unsigned line;
+        lsu_op           first;
+        lsu_op           ahead;
+        lsu_op           store;
+        lsu_op           earlier;
+        lsu_op           later;
+        l2_request       ahead_read;
+        l2_request       earlier_read;
+        l2_request       store_request;
+        longint          start;
+        global_case = c >= 8;
+        what        = global_case ? "load after load, global page" : "load after load, alias store";
+        offset      = 3 + c % 8;
+        flush_cache(what);
+        if (global_case) begin
+          page       = new_page(asid_a, c % 8, 1);
+          va         = va_of(page, c % 4, c % 8, 0);
+          va_store   = va;
+          asid_store = asid_b;
+          asid_ahead = asid_b;
+        end else begin
+          page       = new_page(asid_a, c % 8);
+          other      = new_alias(page, asid_c);
+          va         = va_of(page, c % 4, c % 8, 0);
+          va_store   = va_of(other, c % 4, c % 8, 0);
+          asid_store = asid_c;
+          asid_ahead = asid_a;
+        end
+        line = line_of(page, va);
+        l2.hold_line(line);
+
+        // older read, S, then the first load's read
+        first = null;
+        if (!global_case) begin
+          first = lsu[0].push(random_store(asid_a, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
+          wait_received(first, what);
+        end
+        ahead = lsu[1].push(new_load(1, asid_ahead, va, "port 1 load with the older read"));
+        wait_reads(sb.l2_reads + 1, what);
+        ahead_read = l2.taken[l2.taken.size() - 1];
+        ahead.in_bank = 1;
+        store = lsu[0].push(new_store(asid_store, va_store, rng.bits512(), '1, "full store between the reads"));
+        wait_received(store, what);
+        store_request = request_of(store);
+        earlier = lsu[1].push(new_load(1, asid_a, va, "first of two port 1 loads"));
+        wait_reads(sb.l2_reads + 1, what);
+        earlier_read = l2.taken[l2.taken.size() - 1];
+        cycles(10);
+
+        // the older read's fill, the second load, and S's echo 10 cycles after it
+        l2.pass_line(line, global_case ? 1 : 2);
+        wait_answer(ahead_read, what);
+        while (cycle < ahead_read.t_answer + offset - 1) cycles(1);
+        start = cycle;
+        later = lsu[1].push(new_load(1, asid_a, va, "second of two port 1 loads"));
+        l2.release_line_at(line, start + 10);
+        l2.release_line(line);
+        wait_done(earlier, what);
+        wait_done(later, what);
+        drain(what);
+
+        if (store_request != null && earlier_read.t_taken > store_request.t_taken &&
+            ahead_read.t_answer < store.t_echo && later.t_accept == ahead_read.t_answer + offset &&
+            later.t_accept < store.t_echo && has_bytes(earlier.rsp_data, store) &&
+            (first == null || first.t_echo < ahead_read.t_answer))
+          set_up[global_case]++;
+        if (has_bytes(earlier.rsp_data, store) && !has_bytes(later.rsp_data, store)) begin
+          older_data[global_case]++;
+          sb.error($sformatf("%s: port 1 load taken %0d lacks the store's bytes that the port 1 load taken %0d returned (older fill %0d, store echo %0d, loads answered %0d and %0d)",
+                             what, later.t_accept, earlier.t_accept, ahead_read.t_answer, store.t_echo,
+                             later.t_done, earlier.t_done));
+        end
+      end
+      $display("hazards: load after load, %0d of 8 alias cases and %0d of 8 global cases set up, %0d and %0d returned older data",
+               set_up[0], set_up[1], older_data[0], older_data[1]);
+      if (set_up[0] == 0) sb.error("load after load, alias store: no case set up");
+      if (set_up[1] == 0) sb.error("load after load, global page: no case set up");
+    end
   endtask
 
   // TEST: FILLS
