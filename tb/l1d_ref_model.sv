@@ -106,11 +106,26 @@ package l1d_ref_model;
     version list[$];
   endclass
 
+  // VERSIONS THAT ONE ANSWERED LOAD RETURNED
+  // Per byte, the first and last version of the half line that hold the
+  // byte's value, 0 being memory before any store.
+  class load_span;
+    longint      t_accept;
+    logic [7:0]  id;
+    logic [43:0] ppn;
+    int          first[64];
+    int          last[64];
+  endclass
+
+  class span_list;
+    load_span list[$];
+  endclass
+
   // SCOREBOARD
   class scoreboard;
     longint          cycle;
     int              errors;
-    int              error_limit = 40;
+    int              error_limit = 64;
     int              epoch;
     int              verbose;
 
@@ -129,6 +144,7 @@ package l1d_ref_model;
     lsu_op           outstanding[2][256];
     lsu_op           unresolved_stores[$];
     lsu_op           to_check[$];
+    span_list        spans[logic [79:0]];        // {epoch, port, asid, VA[47:6]}
     longint          cfg_cycles[$];
     int              open_ops;
 
@@ -148,6 +164,7 @@ package l1d_ref_model;
     int              cfg_acks;
     int              resets;
     int              dropped_ops;
+    int              ordered_pairs;
 
     function void error(string msg);
       errors++;
@@ -432,13 +449,76 @@ package l1d_ref_model;
         mapping m = mh.list[i];
         if (m.t_start <= load.t_done && m.t_end >= load.t_accept) begin
           tried++;
-          if (legal_under(load, m.ppn, newest, bad)) return;
+          if (legal_under(load, m.ppn, newest, bad)) begin
+            check_order(load, m.ppn);
+            return;
+          end
           detail = {detail, $sformatf(" [ppn %h byte %0d is %h;%s]", m.ppn, bad, load.rsp_data[bad*8 +: 8],
                     byte_story({m.ppn, load.va[11:6]}, bad, load))};
         end
       end
       error($sformatf("port %0d id %0d load va %h asid %h (taken %0d, answered %0d) returned data that no legal order explains:%s %s",
                       load.port, load.id, load.va, load.asid, load.t_accept, load.t_done, detail, load.label));
+    endfunction
+
+    // Load after load on one port under one name: no byte of the later load
+    // comes from an older version of the half line than the earlier load's.
+    // A value can stand in several versions, so only spans that cannot
+    // overlap fail. Loads under different pages of a remapped name are not
+    // compared.
+    function void check_order(lsu_op load, logic [43:0] ppn);
+      longint unsigned half;
+      half_history     h;
+      logic [511:0]    base;
+      load_span        now;
+      span_list        same;
+      logic [79:0]     key;
+      int              n;
+      half = {ppn, load.va[11:6]};
+      base = base_data(half);
+      h    = memory.exists(half) ? memory[half] : null;
+      n    = (h == null) ? 0 : h.list.size();
+      now  = new();
+      now.t_accept = load.t_accept;
+      now.id       = load.id;
+      now.ppn      = ppn;
+      for (int b = 0; b < 64; b++) begin
+        logic [7:0] got;
+        got = load.rsp_data[b*8 +: 8];
+        now.first[b] = -1;
+        now.last[b]  = -1;
+        if (base[b*8 +: 8] == got) begin
+          now.first[b] = 0;
+          now.last[b]  = 0;
+        end
+        for (int k = 1; k <= n; k++) begin
+          if (h.list[k-1].data[b*8 +: 8] == got) begin
+            if (now.first[b] < 0) now.first[b] = k;
+            now.last[b] = k;
+          end
+        end
+      end
+
+      key = {16'(load.epoch), 8'(load.port), load.asid, load.va[47:6]};
+      if (!spans.exists(key)) spans[key] = new();
+      same = spans[key];
+      foreach (same.list[i]) begin
+        load_span earlier;
+        load_span later;
+        if (same.list[i].ppn != ppn) continue;
+        earlier = same.list[i].t_accept < now.t_accept ? same.list[i] : now;
+        later   = same.list[i].t_accept < now.t_accept ? now : same.list[i];
+        ordered_pairs++;
+        for (int b = 0; b < 64; b++) begin
+          if (later.last[b] < earlier.first[b]) begin
+            error($sformatf("port %0d load va %h asid %h taken %0d (id %0d) returned byte %0d from version %0d of %0d, older than version %0d that the load taken %0d (id %0d) returned",
+                            load.port, load.va, load.asid, later.t_accept, later.id, b, later.last[b], n,
+                            earlier.first[b], earlier.t_accept, earlier.id));
+            break;
+          end
+        end
+      end
+      same.list.push_back(now);
     endfunction
 
     // Check a load once every store that it may see has reached the L2 or was lost.
@@ -544,6 +624,7 @@ package l1d_ref_model;
       if (to_check.size() > 0) error($sformatf("%0d loads could not be checked", to_check.size()));
       $display("loads checked %0d, stores acknowledged %0d, L2 reads %0d, L2 stores %0d, fills %0d, echoes %0d, configuration acks %0d, resets %0d, lost requests %0d",
                loads_checked, stores_acked, l2_reads, l2_stores, fills_taken, echoes_taken, cfg_acks, resets, dropped_ops);
+      $display("load pairs of one port and name checked for order %0d", ordered_pairs);
     endfunction
   endclass
 
