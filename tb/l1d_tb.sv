@@ -1348,9 +1348,9 @@ module l1d_tb;
     // read of N sent before S is held at the L2. The echo of an older store
     // through the alias A, in N's set, arrives e cycles after S and removes
     // that copy, and a port 0 load L of S's half line follows S by d cycles.
-    // L must return S's bytes. The echo's invalidation lands in L's tag read
-    // for one pair (e, d) that depends on the pipeline, so the sweep covers
-    // e = 0 to 5 with d = 6 and 7.
+    // L must return S's bytes. Which pairs (e, d) put the echo's invalidation
+    // in L's tag read depends on the pipeline, so the sweep covers e = 0 to 5
+    // with d = 6 and 7.
     begin
       bit covered[int];
       int lost;
@@ -1385,7 +1385,7 @@ module l1d_tb;
         line     = line_of(page, va);
         l2.hold_line(line);
 
-        // own read behind an unechoed store of N, then a store through A
+        // own read of N, store through A
         first = lsu[0].push(random_store(asid_b, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
         wait_received(first, "store lost to an alias echo");
         ahead = lsu[0].push(new_load(0, asid_b, va, "load held behind the store of N"));
@@ -1397,7 +1397,7 @@ module l1d_tb;
         wait_done(first, "store lost to an alias echo");
         cycles(10);
 
-        // plain read of N, held until after L; the own read installs N
+        // plain read of N, own read's fill
         plain = lsu[0].push(new_load(0, asid_b, va, "plain read of N"));
         wait_reads(sb.l2_reads + 1, "store lost to an alias echo");
         plain_read = l2.taken[l2.taken.size() - 1];
@@ -1405,7 +1405,7 @@ module l1d_tb;
         wait_done(ahead, "store lost to an alias echo");
         cycles(10);
 
-        // S in cycle start + 1, the alias echo e cycles later, L d cycles after S
+        // S, the alias echo and L
         start = cycle;
         store = lsu[0].push(new_store(asid_b, va, rng.bits512(), '1, "store hit on N"));
         l2.pass_line(line, 1, start + e);
@@ -1440,8 +1440,8 @@ module l1d_tb;
     // Two port 1 loads of one name, the second taken after the first. The
     // first load's read goes to the L2 behind a full store S, while an older
     // read of the line, performed before S, installs a copy before S's echo.
-    // The second load, taken 3 to 10 cycles after that fill's beat 0, must
-    // not return older data than the first. In the alias group both reads
+    // The second load, taken 3 to 10 cycles after that fill's beat 0 and 10
+    // cycles before S's echo, must not return older data than the first. In the alias group both reads
     // are reads of their own behind an unechoed store of N and S goes through
     // the alias B. In the global group S and the older read use the name
     // under ASID B and both loads the name under ASID A, so the first load
@@ -1492,7 +1492,7 @@ module l1d_tb;
         line = line_of(page, va);
         l2.hold_line(line);
 
-        // older read, S, then the first load's read
+        // older read, S and the first load
         first = null;
         if (!global_case) begin
           first = lsu[0].push(random_store(asid_a, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
@@ -1510,7 +1510,7 @@ module l1d_tb;
         earlier_read = l2.taken[l2.taken.size() - 1];
         cycles(10);
 
-        // the older read's fill, the second load, and S's echo 10 cycles after it
+        // older fill, second load, S's echo
         l2.pass_line(line, global_case ? 1 : 2);
         wait_answer(ahead_read, what);
         while (cycle < ahead_read.t_answer + offset - 1) cycles(1);
