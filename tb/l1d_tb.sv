@@ -592,6 +592,35 @@ module l1d_tb;
     return 1;
   endfunction
 
+  // The L2's record of a store, or null before the store reaches it.
+  function automatic l2_request request_of(lsu_op store);
+    for (int i = l2.taken.size() - 1; i >= 0; i--)
+      if (l2.taken[i].store_op == store) return l2.taken[i];
+    return null;
+  endfunction
+
+  task automatic wait_answer(l2_request request, string what, int limit = 2000);
+    int n = 0;
+    while (request.t_answer < 0) begin
+      @(negedge clk);
+      n++;
+      if (n > limit) begin
+        sb.error($sformatf("%s: L2 request va %h not answered", what, {request.addr, 6'b0}));
+        finish_test();
+      end
+    end
+  endtask
+
+  // Another name of the same physical page in the same VA sets.
+  function automatic mapping same_set_alias(mapping of, logic [11:0] asid);
+    logic [35:0] vpn;
+    do begin
+      vpn      = rng.next64();
+      vpn[2:0] = of.vpn[2:0];
+    end while (!sb.vpn_free(vpn));
+    return sb.add_page(asid, vpn, of.ppn, 0, of.load_only);
+  endfunction
+
   // Six lines of a page in the banks other than this one, for port 1 hits.
   function automatic void filler_lines(mapping page, int bank, output logic [47:0] lines[6]);
     for (int k = 0; k < 6; k++) lines[k] = va_of(page, k % 4, (bank + 1 + k) % 8, k / 4);
@@ -1313,6 +1342,202 @@ module l1d_tb;
         if (stream[i].t_accept != stream[i - 1].t_accept + 1)
           sb.error($sformatf("echo beside a stream: port 1 load taken %0d cycles after the one before (echo at %0d, load at %0d)",
                              stream[i].t_accept - stream[i - 1].t_accept, store.t_echo, stream[i].t_accept));
+    end
+
+    // Store S of N, full mask, hits N's copy and updates it, while a plain
+    // read of N sent before S is held at the L2. The echo of an older store
+    // through the alias A, in N's set, arrives e cycles after S and removes
+    // that copy, and a port 0 load L of S's half line follows S by d cycles.
+    // L must return S's bytes. Which pairs (e, d) put the echo's invalidation
+    // in L's tag read depends on the pipeline, so the sweep covers e = 0 to 5
+    // with d = 6 and 7.
+    begin
+      bit covered[int];
+      int lost;
+      l2.delay_min = 1;
+      l2.delay_max = 4;
+      lost = 0;
+      for (int c = 0; c < 12; c++) begin
+        mapping          page;
+        mapping          other;
+        logic [47:0]     va;
+        logic [47:0]     va_other;
+        longint unsigned line;
+        lsu_op           first;
+        lsu_op           ahead;
+        lsu_op           alias_store;
+        lsu_op           plain;
+        lsu_op           store;
+        lsu_op           load;
+        l2_request       own_read;
+        l2_request       plain_read;
+        l2_request       alias_request;
+        int              e;
+        int              d;
+        longint          start;
+        e = c / 2;
+        d = 6 + c % 2;
+        flush_cache("store lost to an alias echo");
+        page     = new_page(asid_b, c / 4, 0, 0, c % 8);
+        other    = same_set_alias(page, asid_b);
+        va       = va_of(page, c % 4, c % 8, 0);
+        va_other = va_of(other, c % 4, c % 8, 1);
+        line     = line_of(page, va);
+        l2.hold_line(line);
+
+        // own read of N, store through A
+        first = lsu[0].push(random_store(asid_b, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
+        wait_received(first, "store lost to an alias echo");
+        ahead = lsu[0].push(new_load(0, asid_b, va, "load held behind the store of N"));
+        wait_reads(sb.l2_reads + 1, "store lost to an alias echo");
+        own_read = l2.taken[l2.taken.size() - 1];
+        alias_store = lsu[0].push(random_store(asid_b, va_other, "store through the alias"));
+        wait_received(alias_store, "store lost to an alias echo");
+        l2.pass_line(line, 1);
+        wait_done(first, "store lost to an alias echo");
+        cycles(10);
+
+        // plain read of N, own read's fill
+        plain = lsu[0].push(new_load(0, asid_b, va, "plain read of N"));
+        wait_reads(sb.l2_reads + 1, "store lost to an alias echo");
+        plain_read = l2.taken[l2.taken.size() - 1];
+        l2.pass_line(line, 1);
+        wait_done(ahead, "store lost to an alias echo");
+        cycles(10);
+
+        // S, the alias echo and L
+        start = cycle;
+        store = lsu[0].push(new_store(asid_b, va, rng.bits512(), '1, "store hit on N"));
+        l2.pass_line(line, 1, start + e);
+        while (cycle < start + d) cycles(1);
+        load = lsu[0].push(new_load(0, asid_b, va, "load of N after the store"));
+        cycles(30);
+        l2.release_line(line);
+        wait_done(load, "store lost to an alias echo");
+        drain("store lost to an alias echo");
+
+        alias_request = request_of(alias_store);
+        if (alias_request != null && alias_request.t_answer == store.t_accept + e &&
+            load.t_accept == store.t_accept + d && own_read.t_answer >= 0 &&
+            own_read.t_answer < store.t_accept && ahead.t_done < store.t_accept &&
+            plain_read.t_answer > load.t_accept)
+          covered[c] = 1;
+        if (!has_bytes(load.rsp_data, store)) begin
+          lost++;
+          sb.error($sformatf("store lost to an alias echo: port 0 load in bank %0d taken %0d cycles after the store lacks its bytes (store %0d, alias echo %0d, load answered %0d)",
+                             c % 8, load.t_accept - store.t_accept, store.t_accept,
+                             alias_request != null ? alias_request.t_answer : -1, load.t_done));
+        end
+      end
+      $display("hazards: store lost to an alias echo, %0d of 12 alignments set up, %0d loads without the store's bytes",
+               covered.num(), lost);
+      for (int c = 0; c < 12; c++)
+        if (!covered.exists(c))
+          sb.error($sformatf("store lost to an alias echo: echo %0d and load %0d cycles after the store not set up",
+                             c / 2, 6 + c % 2));
+    end
+
+    // Two port 1 loads of one name, the second taken after the first. The
+    // first load's read goes to the L2 behind a full store S, while an older
+    // read of the line, performed before S, installs a copy before S's echo.
+    // The second load, taken 3 to 10 cycles after that fill's beat 0 and 10
+    // cycles before S's echo, must not return older data than the first. In the alias group both reads
+    // are reads of their own behind an unechoed store of N and S goes through
+    // the alias B. In the global group S and the older read use the name
+    // under ASID B and both loads the name under ASID A, so the first load
+    // cannot merge into the older read.
+    begin
+      int set_up[2];
+      int older_data[2];
+      set_up     = '{0, 0};
+      older_data = '{0, 0};
+      for (int c = 0; c < 16; c++) begin
+        bit              global_case;
+        string           what;
+        int              offset;
+        mapping          page;
+        mapping          other;
+        logic [47:0]     va;
+        logic [47:0]     va_store;
+        logic [11:0]     asid_store;
+        logic [11:0]     asid_ahead;
+        longint unsigned line;
+        lsu_op           first;
+        lsu_op           ahead;
+        lsu_op           store;
+        lsu_op           earlier;
+        lsu_op           later;
+        l2_request       ahead_read;
+        l2_request       earlier_read;
+        l2_request       store_request;
+        longint          start;
+        global_case = c >= 8;
+        what        = global_case ? "load after load, global page" : "load after load, alias store";
+        offset      = 3 + c % 8;
+        flush_cache(what);
+        if (global_case) begin
+          page       = new_page(asid_a, c % 8, 1);
+          va         = va_of(page, c % 4, c % 8, 0);
+          va_store   = va;
+          asid_store = asid_b;
+          asid_ahead = asid_b;
+        end else begin
+          page       = new_page(asid_a, c % 8);
+          other      = new_alias(page, asid_c);
+          va         = va_of(page, c % 4, c % 8, 0);
+          va_store   = va_of(other, c % 4, c % 8, 0);
+          asid_store = asid_c;
+          asid_ahead = asid_a;
+        end
+        line = line_of(page, va);
+        l2.hold_line(line);
+
+        // older read, S and the first load
+        first = null;
+        if (!global_case) begin
+          first = lsu[0].push(random_store(asid_a, {va[47:7], 1'b1, 6'b0}, "store of N, not cached"));
+          wait_received(first, what);
+        end
+        ahead = lsu[1].push(new_load(1, asid_ahead, va, "port 1 load with the older read"));
+        wait_reads(sb.l2_reads + 1, what);
+        ahead_read = l2.taken[l2.taken.size() - 1];
+        ahead.in_bank = 1;
+        store = lsu[0].push(new_store(asid_store, va_store, rng.bits512(), '1, "full store between the reads"));
+        wait_received(store, what);
+        store_request = request_of(store);
+        earlier = lsu[1].push(new_load(1, asid_a, va, "first of two port 1 loads"));
+        wait_reads(sb.l2_reads + 1, what);
+        earlier_read = l2.taken[l2.taken.size() - 1];
+        cycles(10);
+
+        // older fill, second load, S's echo
+        l2.pass_line(line, global_case ? 1 : 2);
+        wait_answer(ahead_read, what);
+        while (cycle < ahead_read.t_answer + offset - 1) cycles(1);
+        start = cycle;
+        later = lsu[1].push(new_load(1, asid_a, va, "second of two port 1 loads"));
+        l2.release_line_at(line, start + 10);
+        l2.release_line(line);
+        wait_done(earlier, what);
+        wait_done(later, what);
+        drain(what);
+
+        if (store_request != null && earlier_read.t_taken > store_request.t_taken &&
+            ahead_read.t_answer < store.t_echo && later.t_accept == ahead_read.t_answer + offset &&
+            later.t_accept < store.t_echo && has_bytes(earlier.rsp_data, store) &&
+            (first == null || first.t_echo < ahead_read.t_answer))
+          set_up[global_case]++;
+        if (has_bytes(earlier.rsp_data, store) && !has_bytes(later.rsp_data, store)) begin
+          older_data[global_case]++;
+          sb.error($sformatf("%s: port 1 load taken %0d lacks the store's bytes that the port 1 load taken %0d returned (older fill %0d, store echo %0d, loads answered %0d and %0d)",
+                             what, later.t_accept, earlier.t_accept, ahead_read.t_answer, store.t_echo,
+                             later.t_done, earlier.t_done));
+        end
+      end
+      $display("hazards: load after load, %0d of 8 alias cases and %0d of 8 global cases set up, %0d and %0d returned older data",
+               set_up[0], set_up[1], older_data[0], older_data[1]);
+      if (set_up[0] == 0) sb.error("load after load, alias store: no case set up");
+      if (set_up[1] == 0) sb.error("load after load, global page: no case set up");
     end
   endtask
 
