@@ -4,7 +4,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 SIMULATOR ?= poppy
-SIM ?= $(SIMULATOR) sim
+SIM ?= $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS)
 OPENROAD ?= openroad
 THREADS := 4
 
