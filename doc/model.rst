@@ -9,7 +9,11 @@ The pipeline model follows one bank cycle by cycle with all its tables.
 Both now model the pinned slots, stale fills that serve only their own
 loads, level waits, replays that need no ``req_ready``, the L2 obligations
 on translations and syncs, and the hit and pin timing of Bank pipeline
-(section Rules).
+(section Rules). Two later rules of that section are not in the models:
+a store record lost at the end of a lookup's cycle 2 counts as lost for
+that lookup, and a fill installs for its own loads only while another
+read of its VA line is outstanding (shared fills). The testbench's
+directed cases check them.
 
 ``make model`` generates each verifier with rumur (Debian package
 ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on two threads
