@@ -7,17 +7,21 @@ file mkdir $build/views
 read_db $build/6_final.odb
 read_spef $build/final/l1d_bank.spef
 
-# CONSTRAINTS WITHOUT PORT DRIVERS
+# CONSTRAINTS WITHOUT PORT DRIVERS OR SCAN MODE
 # A driving cell on the clock port would be counted into every arc of the view, and the top adds
 # its own drivers, so the view is written from a run-time copy of the SDC without them.
+# The model writer drops every check on a pin that case analysis holds, so the copy also leaves
+# scan_en free. Its arcs then stand in the view, and the top's own case analysis turns them off
+# in the mission mode and keeps them in the shift mode.
 set source [open $::env(BANK_SDC)]
 set text [read $source]
 close $source
 set copy [open $build/views/l1d_bank_views.sdc w]
 foreach line [split $text \n] {
-  if {![string match *set_driving_cell* $line]} {
-    puts $copy $line
+  if {[string match *set_driving_cell* $line] || [regexp {set_case_analysis.*scan_en} $line]} {
+    continue
   }
+  puts $copy $line
 }
 close $copy
 set ::clock_tree_built 1
@@ -26,7 +30,24 @@ set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 write_timing_model -library_name l1d_bank_$corners -cell_name l1d_bank $build/views/l1d_bank_$corners.lib
+set_case_analysis 0 [get_ports scan_en]
 puts "VIEW $corners written, setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
+
+# Checks on scan_en
+set view [open $build/views/l1d_bank_$corners.lib]
+set text [read $view]
+close $view
+set start [string first {pin("scan_en")} $text]
+set end end
+foreach next [list [string first "\n    pin(" $text $start+1] [string first "\n    bus(" $text $start+1]] {
+  if {$next > 0 && ($end eq "end" || $next < $end)} {
+    set end $next
+  }
+}
+set scan_enable [string range $text $start $end]
+if {$start < 0 || ![string match *setup_rising* $scan_enable] || ![string match *hold_rising* $scan_enable]} {
+  error "no setup and hold arcs on scan_en in the view"
+}
 
 # BALANCING VIEW
 # The tree builder takes a block's insertion delay from max_clock_tree_path at zero input slew, as the
@@ -35,9 +56,6 @@ puts "VIEW $corners written, setup WNS [format %.1f [worst_slack -max]] ps, hold
 # tree paths hold that mean arrival, rising edge, without derates, at each input slew of the table.
 unset_timing_derate
 set clock_pins [all_registers -clock_pins]
-set view [open $build/views/l1d_bank_$corners.lib]
-set text [read $view]
-close $view
 if {![regexp {lu_table_template\(template_2\)\s*\{\s*variable_1\s*:\s*input_net_transition;\s*index_1\("([^"]*)"\)} \
   $text -> slews]} {
   error "no input slew index for the clock tree paths in the view"
