@@ -279,12 +279,12 @@ input_ns = [0.100, 4.000]
 [[timing.port]]
 name = "req_port"
 modes = ["shift"]
-input_ns = [0.100, 4.000]
+input_ns = [0.095, 4.000]
 
 [[timing.port]]
 name = "req_replay"
 modes = ["shift"]
-input_ns = [0.100, 4.000]
+input_ns = [0.095, 4.000]
 
 [[timing.port]]
 name = "req_ready"
