@@ -29,7 +29,7 @@ HANDOFF_SOURCES := \
   $(foreach corner,$(HANDOFF_CORNERS),spef/l1d_$(corner).spef=$(TOP_FINAL_DB)) \
   $(foreach mode,$(HANDOFF_MODES),sdc/l1d_bank_$(mode).sdc=$(BANK_SDC:_func.sdc=_$(mode).sdc)+$(BANK_FINAL_DB)) \
   $(foreach mode,$(HANDOFF_MODES),sdc/l1d_$(mode).sdc=$(TOP_SDC:_func.sdc=_$(mode).sdc)+$(TOP_FINAL_DB)) \
-  $(foreach corner,SS FF,timing/flat_$(corner).txt=$(FLAT_BUILD)/$(corner)/summary.txt)
+  $(foreach run,SS FF shift_SS shift_FF,timing/flat_$(run).txt=$(FLAT_BUILD)/$(run)/summary.txt)
 HANDOFF_VIEWS := $(foreach entry,$(HANDOFF_SOURCES),$(firstword $(subst =, ,$(entry))))
 
 BANK_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/l1d_bank_$(corner).lib)
@@ -40,7 +40,7 @@ BANK_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/l1d_ba
 TOP_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/l1d_$(corner).spef)
 BANK_HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/l1d_bank_$(mode).sdc)
 TOP_HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/l1d_$(mode).sdc)
-HANDOFF_TIMING := $(foreach corner,SS FF,$(HANDOFF)/timing/flat_$(corner).txt)
+HANDOFF_TIMING := $(foreach run,SS FF shift_SS shift_FF,$(HANDOFF)/timing/flat_$(run).txt)
 
 handoff: bank-gds bank-views bank-abstract top-gds $(HANDOFF)/MANIFEST
 

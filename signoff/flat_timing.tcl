@@ -1,5 +1,7 @@
 # SESSION
 set corner $::env(FLAT_CORNER)
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
 set sides $::env(FLAT_SIDES)
 set out $::env(FLAT_OUT)
 set limit $::env(FLAT_UNANNOTATED_LIMIT)
@@ -11,7 +13,7 @@ set started [clock seconds]
 
 proc note {line} {
   puts $::summary $line
-  puts "FLAT $::corner $line"
+  puts "FLAT $::label $line"
   flush stdout
 }
 
@@ -49,6 +51,20 @@ proc format_slack {value} {
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Largest or smallest of the times that are numbers; empty when none is
+proc extreme {values side} {
+  set times {}
+  foreach value $values {
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend times $value
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  tcl::mathfunc::$side {*}$times
 }
 
 # Level of a pin or driver: top, or the bank instance that holds it
@@ -249,11 +265,107 @@ foreach side $sides {
   if {$worst < 0} {
     fail [format "%s slack %.1f ps" $name $worst]
   }
+  if {$mode ne "func" && abs($worst) > 1e6} {
+    fail "no constrained $name path"
+  }
   report_checks -path_delay $side -group_path_count 20 -digits 1 > $out/$name.rpt
   foreach end [find_timing_paths -path_delay $side -group_path_count 5] {
     note [format "%s path %s to %s slack %.1f ps" $name [get_full_name [get_property $end startpoint]] \
       [get_full_name [get_property $end endpoint]] [get_property $end slack]]
   }
+}
+
+# SCAN ENABLE
+# Each bank's scan_en against the bank's shift budget. The bank's constraints count the budget from
+# the clock arrival at its flip-flop nearest the mean, late for the latest input and early for the
+# earliest, so the flat arrival is taken against the same flip-flop of each position. A hierarchical
+# pin has no arrival of its own, so scan_en is timed at the cells that it feeds inside the bank.
+# The top's tree is the part of the late arrival after the top's port.
+# The shift session ends here, since the bank ports are timed in the mission mode.
+if {$mode eq "shift"} {
+  step scan_enable
+  lassign $::env(FLAT_SCAN_ENABLE_BUDGET) budget_max budget_min
+  if {![string is double -strict $budget_max] || ![string is double -strict $budget_min]} {
+    fail "no scan_en budget: '$::env(FLAT_SCAN_ENABLE_BUDGET)'"
+    finish
+  }
+  set flops [dict create]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    set level [owner [get_full_name $pin]]
+    set time [clock_arrival $pin]
+    if {$level ne "top" && $time ne ""} {
+      dict lappend flops $level [list $time $pin]
+    }
+  }
+  set port [sta::get_port_pin [get_ports scan_en]]
+  set port_late [extreme [lmap edge {rise fall} {get_property $port arrival_max_$edge}] max]
+  note "scan_en budget $budget_max ps late, $budget_min ps early, from each bank's flip-flop nearest its mean clock arrival"
+  set columns [list position]
+  foreach side $sides {
+    lappend columns [expr {$side eq "max" ? "late" : "early"}]
+  }
+  if {"max" in $sides} {
+    lappend columns "top tree"
+  }
+  foreach side $sides {
+    lappend columns "[side_name $side] slack"
+  }
+  note "[join [lmap column $columns {format %12s $column}] ""]  reference"
+  foreach bank $banks {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $bank/scan_en] -filter "direction == input"]
+    set loads [lsearch -all -inline -not -exact [lmap load $loads {
+      expr {[get_property $load is_hierarchical] ? "" : $load}
+    }] ""]
+    if {![dict exists $flops $bank] || ![llength $loads]} {
+      fail "scan_en of $bank can't be measured: [llength $loads] cells on its net inside the bank"
+      continue
+    }
+    set times [lmap flop [dict get $flops $bank] {lindex $flop 0}]
+    set middle [mean $times]
+    set nearest [lindex [lsort -real -index 0 [lmap flop [dict get $flops $bank] {
+      list [expr {abs([lindex $flop 0] - $middle)}] [lindex $flop 1]
+    }]] 0 1]
+    set row [list $bank]
+    set late ""
+    foreach side $sides {
+      set edge [expr {$side eq "max" ? "late" : "early"}]
+      set arrival [extreme [concat {*}[lmap load $loads {
+        lmap transition {rise fall} {get_property $load arrival_${side}_$transition}
+      }]] $side]
+      set base [extreme [list [get_property $nearest arrival_${side}_rise]] $side]
+      if {$arrival eq "" || $base eq ""} {
+        fail "scan_en of $bank has no $edge arrival"
+        lappend row -
+        continue
+      }
+      set share [expr {$arrival - $base}]
+      lappend row [format %.1f $share]
+      if {$side eq "max"} {
+        set late $arrival
+        if {$share > $budget_max} {
+          fail [format "scan_en of %s arrives %.1f ps late, over the budget of %s ps" $bank $share $budget_max]
+        }
+      } elseif {$share < $budget_min} {
+        fail [format "scan_en of %s arrives %.1f ps early, under the budget of %s ps" $bank $share $budget_min]
+      }
+    }
+    if {"max" in $sides} {
+      lappend row [expr {$late eq "" || $port_late eq "" ? "-" : [format %.1f [expr {$late - $port_late}]]}]
+    }
+    foreach side $sides {
+      set slack [worst_through $loads $side]
+      lappend row [format_slack $slack]
+      if {$slack eq ""} {
+        fail "no [side_name $side] path through scan_en of $bank"
+      }
+    }
+    note "[join [lmap column $row {format %12s $column}] ""]  [get_full_name [$nearest instance]]"
+  }
+  finish
 }
 
 # BANK PORTS

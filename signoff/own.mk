@@ -63,7 +63,7 @@ vt-share:
 	@python3 signoff/vt_share.py --limit $(SLVT_LIMIT) --block l1d_bank=$(VT_BANK) $(VT_TOP)
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics, timed flat under the top's mission constraints. The four
+# Both levels' final netlists and parasitics, timed flat under the top's mission and shift constraints. The four
 # files are copied first, since a later run of either flow rewrites them while the sessions read.
 STA ?= sta
 FLAT_BUILD := $(OWN_BUILD)/flat
@@ -77,51 +77,89 @@ FLAT_BANKS := $(foreach index,0 1 2 3 4 5 6 7,u_bank$(index))
 # The router's escaped names leave a few top drivers unannotated.
 FLAT_UNANNOTATED_LIMIT := 10
 
+# The bank's shift budget for scan_en in ps, latest and earliest, from its sign-off entry, to which
+# sign-off holds the bank's shift constraints.
+FLAT_SCAN_ENABLE_BUDGET := $(shell python3 -c 'import tomllib; \
+  ports = tomllib.load(open("signoff/l1d_bank.toml", "rb"))["timing"]["port"]; \
+  print(*[round(1000 * time) for port in ports if port["name"] == "scan_en" and "shift" in port.get("modes", []) \
+  for time in reversed(port["input_ns"])])')
+
 .PHONY: flat-timing flat-timing-faults
 
-# $(call flat_timing,WORK FOLDER,TOP NETLIST,TOP SPEF,BANK NETLIST,BANK SPEF,BANKS WITH PARASITICS)
-# One session a corner, both at once: SS for setup and hold, FF for hold.
+# $(call flat_timing,WORK FOLDER,TOP NETLIST,TOP SPEF,BANK NETLIST,BANK SPEF,BANKS WITH PARASITICS,RUNS,SCAN ENABLE BUDGET)
+# One session a mode and corner, all at once: SS for setup and hold, FF for hold, the mission mode in SS
+# and FF, the shift mode in shift_SS and shift_FF. RUNS picks some of them; all four by default.
 define flat_timing
 rm -rf $(1) && mkdir -p $(1)/inputs \
 && for file in $(2) $(3) $(4) $(5); do \
   if [ -f $$file ]; then cp $$file $(1)/inputs/; else echo "flat timing: no $$file"; fi; \
 done \
-&& export FLAT_LIBS="$(ASAP7_SS_LIBS) $(ASAP7_SRAM_LIBS)" FLAT_SDC=$(TOP_SDC) FLAT_BUDGETS=$(BANK_BUDGETS) \
-  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+&& export FLAT_LIBS="$(ASAP7_SS_LIBS) $(ASAP7_SRAM_LIBS)" FLAT_BUDGETS=$(BANK_BUDGETS) \
+  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SCAN_ENABLE_BUDGET="$(or $(8),$(FLAT_SCAN_ENABLE_BUDGET))" \
   FLAT_TOP_NETLIST=$(1)/inputs/$(notdir $(2)) FLAT_TOP_SPEF=$(1)/inputs/$(notdir $(3)) \
   FLAT_BANK_NETLIST=$(1)/inputs/$(notdir $(4)) \
   FLAT_BANK_SPEFS="$(foreach bank,$(6),$(bank) $(1)/inputs/$(notdir $(5)))" \
-&& { FLAT_CORNER=SS FLAT_SIDES="max min" FLAT_OUT=$(1)/SS \
-    $(STA) -no_init -no_splash -exit signoff/flat_timing.tcl > $(1)/SS.log 2>&1 & slow=$$!; \
-  FLAT_CORNER=FF FLAT_SIDES=min FLAT_OUT=$(1)/FF \
-    $(STA) -no_init -no_splash -exit signoff/flat_timing.tcl > $(1)/FF.log 2>&1 & fast=$$!; \
-  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
-  grep -h "^FLAT" $(1)/SS.log $(1)/FF.log; \
-  [ $$slow_status -eq 0 ] && [ $$fast_status -eq 0 ] \
-  && grep -q "^FLAT SS verdict PASS" $(1)/SS.log && grep -q "^FLAT FF verdict PASS" $(1)/FF.log \
-  && echo "flat timing: PASS" \
-  || { echo "flat timing: FAIL (SS exit $$slow_status, FF exit $$fast_status), see $(1)"; false; }; }
+&& { runs="$(or $(7),SS FF shift_SS shift_FF)"; \
+  for run in $$runs; do \
+    case $$run in shift_*) mode=shift sdc=$(TOP_SHIFT_SDC);; *) mode=func sdc=$(TOP_SDC);; esac; \
+    corner=$${run#shift_}; \
+    if [ $$corner = SS ]; then sides="max min"; else sides=min; fi; \
+    FLAT_MODE=$$mode FLAT_SDC=$$sdc FLAT_CORNER=$$corner FLAT_SIDES="$$sides" FLAT_OUT=$(1)/$$run \
+      $(STA) -no_init -no_splash -exit signoff/flat_timing.tcl > $(1)/$$run.log 2>&1 & \
+    eval pid_$$run=$$!; \
+  done; \
+  failed=""; \
+  for run in $$runs; do \
+    eval wait \$$pid_$$run; status=$$?; \
+    grep -q "^FLAT $$(echo $$run | tr _ ' ') verdict PASS" $(1)/$$run.log && [ $$status -eq 0 ] \
+    || failed="$$failed $$run (exit $$status)"; \
+  done; \
+  for run in $$runs; do grep -h "^FLAT" $(1)/$$run.log; done; \
+  [ -z "$$failed" ] && echo "flat timing: PASS" \
+  || { echo "flat timing: FAIL in$$failed, see $(1)"; false; }; }
 endef
 
 flat-timing:
 	@$(call flat_timing,$(FLAT_BUILD),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_BANKS))
 
-# Outside CI and sign-off. The target passes only when both runs fail for their own cause: the
-# parasitics of u_bank5 left out, and the bank's placed netlist in place of its final one.
+# Outside CI and sign-off. The target passes only when every run fails for its own cause: the
+# parasitics of u_bank5 left out, the bank's placed netlist in place of its final one, and in the
+# shift mode a scan_en budget of 4500 ps late and 2000 ps early, which the arrivals miss on both
+# sides, and the scan_en pin of u_bank3 cut from the top's tree in a copy of the top netlist.
+FLAT_FAULT_BUILD := $(OWN_BUILD)/faults
+
 flat-timing-faults:
 	@echo "flat timing without the parasitics of u_bank5"
-	@if $(call flat_timing,$(OWN_BUILD)/faults/flat_spef,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(filter-out u_bank5,$(FLAT_BANKS))); then \
+	@if $(call flat_timing,$(FLAT_FAULT_BUILD)/flat_spef,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(filter-out u_bank5,$(FLAT_BANKS)),SS FF); then \
 	  echo "flat-timing-faults: the missing parasitics passed"; exit 1; \
 	fi
-	@grep -q "^FLAT SS FAIL .* drivers without parasitics in u_bank5" $(OWN_BUILD)/faults/flat_spef/SS.log \
+	@grep -q "^FLAT SS FAIL .* drivers without parasitics in u_bank5" $(FLAT_FAULT_BUILD)/flat_spef/SS.log \
 	  || { echo "flat-timing-faults: the missing parasitics failed for another cause"; exit 1; }
 	@echo "flat timing with the placed bank netlist"
-	@if $(call flat_timing,$(OWN_BUILD)/faults/flat_netlist,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(BANK_BUILD)/3_place.v,$(FLAT_BANK_SPEF),$(FLAT_BANKS)); then \
+	@if $(call flat_timing,$(FLAT_FAULT_BUILD)/flat_netlist,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(BANK_BUILD)/3_place.v,$(FLAT_BANK_SPEF),$(FLAT_BANKS),SS FF); then \
 	  echo "flat-timing-faults: the placed bank netlist passed"; exit 1; \
 	fi
-	@grep -q "^FLAT SS FAIL .* not found in u_bank\|^FLAT SS FAIL cell .* has no library view" $(OWN_BUILD)/faults/flat_netlist/SS.log \
+	@grep -q "^FLAT SS FAIL .* not found in u_bank\|^FLAT SS FAIL cell .* has no library view" $(FLAT_FAULT_BUILD)/flat_netlist/SS.log \
 	  || { echo "flat-timing-faults: the placed bank netlist failed for another cause"; exit 1; }
-	@echo "flat-timing-faults: both faults found"
+	@echo "flat timing in the shift mode with a scan_en budget of 4500 ps late and 2000 ps early"
+	@if $(call flat_timing,$(FLAT_FAULT_BUILD)/flat_scan_budget,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_BANKS),shift_SS shift_FF,4500 2000); then \
+	  echo "flat-timing-faults: the scan_en budget passed"; exit 1; \
+	fi
+	@grep -q "^FLAT shift SS FAIL scan_en of u_bank[0-7] arrives .* late, over the budget of 4500 ps" $(FLAT_FAULT_BUILD)/flat_scan_budget/shift_SS.log \
+	  && grep -q "^FLAT shift FF FAIL scan_en of u_bank[0-7] arrives .* early, under the budget of 2000 ps" $(FLAT_FAULT_BUILD)/flat_scan_budget/shift_FF.log \
+	  || { echo "flat-timing-faults: the scan_en budget failed for another cause"; exit 1; }
+	@echo "flat timing in the shift mode with scan_en of u_bank3 cut from the top's tree"
+	@mkdir -p $(FLAT_FAULT_BUILD)/scan_cut
+	@sed '/^ *l1d_bank u_bank3 (/,/);/s/\.scan_en([^)]*)/.scan_en()/' $(FLAT_TOP_NETLIST) > $(FLAT_FAULT_BUILD)/scan_cut/l1d.v
+	@test $$(diff $(FLAT_TOP_NETLIST) $(FLAT_FAULT_BUILD)/scan_cut/l1d.v | grep -c '^<') -eq 1 \
+	  || { echo "flat-timing-faults: the scan_en pin of u_bank3 was not found"; exit 1; }
+	@if $(call flat_timing,$(FLAT_FAULT_BUILD)/flat_scan_cut,$(FLAT_FAULT_BUILD)/scan_cut/l1d.v,$(FLAT_TOP_SPEF),$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),$(FLAT_BANKS),shift_SS shift_FF); then \
+	  echo "flat-timing-faults: the cut scan_en passed"; exit 1; \
+	fi
+	@grep -q "^FLAT shift SS FAIL scan_en of u_bank3 has no late arrival" $(FLAT_FAULT_BUILD)/flat_scan_cut/shift_SS.log \
+	  && grep -q "^FLAT shift FF FAIL scan_en of u_bank3 has no early arrival" $(FLAT_FAULT_BUILD)/flat_scan_cut/shift_FF.log \
+	  || { echo "flat-timing-faults: the cut scan_en failed for another cause"; exit 1; }
+	@echo "flat-timing-faults: all four faults found"
 
 # FOUR-STATE RESET CHECK FAULT
 # Outside CI and sign-off. The reset check runs on a copy of the L2 port whose l2_req_valid has no
