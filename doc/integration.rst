@@ -35,6 +35,8 @@ view                                       contents
 ``spef/*_{SS,TT,FF}.spef``                 parasitics of each level, one file a corner
 ``sdc/*_{func,shift}.sdc``                 constraints of each level and mode
 ``timing/flat_{SS,FF}.txt``                both levels timed flat, summary
+``timing/flat_shift_{SS,FF}.txt``          the same in the shift mode, with ``scan_en``
+                                           at every bank against its budget
 =========================================  ==============================================
 
 Note the following about the views:
@@ -52,6 +54,10 @@ Note the following about the views:
   the same layout.
 - The timing views are written without the SDC's driving cells, since
   the neighbours drive the ports with their own cells.
+- The timing views are also written without the case analysis on
+  ``scan_en``, so they carry its setup and hold arcs. The chip's mission
+  constraints must hold ``scan_en`` at 0, which removes them, and its
+  shift constraints time them.
 
 Outline and pins
 ----------------
@@ -246,7 +252,10 @@ Scan
 Both levels have full scan, with every clock gate's test enable on
 ``scan_en``. In the mission mode ``scan_en`` must be held at 0. In the
 shift mode it is high, every clock gate is open and the chains shift at
-100 MHz. ``scan_en`` has its own buffer tree inside the top.
+100 MHz. ``scan_en`` has its own buffer tree inside the top, which
+takes 0.89 to 2.00 ns at SS from the port to the banks' pins
+(``u_bank0`` nearest, ``u_bank7`` farthest; flat timing of the shift
+mode on a rebuild of top-route-17).
 
 There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,392

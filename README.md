@@ -135,6 +135,15 @@ Open:
   which costs some 80 ps at SS (specification, Rebudget from the flat
   run). Every position passes flat with the bank as built (see the
   table).
+- The shift-mode budget of the bank's `scan_en` is inconsistent with the
+  top's. The bank takes 4.0 ns outside, as every port, and the top takes
+  4.0 ns at its own port, but the top's scan-enable tree adds 0.89 to
+  2.00 ns at SS on a rebuild of top-route-17, which repeats its flat
+  mission-mode figures. Flat, `scan_en` reaches the banks
+  4.88 to 5.99 ns after their reference register, so `make flat-timing`
+  fails in the shift mode at SS at all eight positions. Shift timing
+  itself is met flat (setup +2,345 ps at SS, into `u_bank7`'s clock
+  gates). The bank's budget or the top's tree must change.
 
 Weaknesses found and listed:
 - The top's global route leaves 57 tracks over the adjusted capacity on
@@ -226,7 +235,7 @@ checkout.
 | `make ci-flow` | bank synthesis, floorplan and placement with checks, equivalence |
 | `make bank-gds bank-views bank-abstract` | the bank to GDS and its views |
 | `make top-gds` | the top from synthesis through the ECO stage to GDS |
-| `make flat-timing` | both levels timed flat with their parasitics |
+| `make flat-timing` | both levels timed flat with their parasitics, in the mission and shift modes |
 | `make ir-spread` | the grid's design analysis: the top's static drop with the banks' current spread over their straps |
 | `make bank-budgets` | the bank's port budgets derived from the flat run (`BUDGET_COMPARE` names a second layout's tables for the margins) |
 | `make top-cell-classes` | the top's cells by the step that added them |
