@@ -26,3 +26,6 @@ foreach {direction max min ports} $port_budgets {
   set_${direction}_delay {*}$outside -max 4000 [get_ports $ports]
   set_${direction}_delay {*}$outside -min $min [get_ports $ports]
 }
+# scan_en comes through the top's own buffer tree, after the top's 4 ns at its port, so the bank
+# leaves 2.5 ns more outside for that tree (up to 2.0 ns at SS).
+set_input_delay {*}$outside -max 6500 [get_ports scan_en]

@@ -255,7 +255,9 @@ shift mode it is high, every clock gate is open and the chains shift at
 100 MHz. ``scan_en`` has its own buffer tree inside the top, which
 takes 0.89 to 2.00 ns at SS from the port to the banks' pins
 (``u_bank0`` nearest, ``u_bank7`` farthest; flat timing of the shift
-mode on a rebuild of top-route-17).
+mode on a rebuild of top-route-17). The bank takes 6.5 ns outside for
+``scan_en`` in the shift mode, the top's 4.0 ns at its port and the
+tree, and the flat run checks that budget at every position.
 
 There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,392

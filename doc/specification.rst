@@ -184,7 +184,10 @@ the gather, and 400 ps to the bank, whose ports go straight into or out
 of registers. Port delays count from the mean clock arrival at the
 bank's registers. One set of budgets serves all eight positions; hold at
 the nearest positions is fixed in the top, so the shared netlist carries
-no padding for a position.
+no padding for a position. In the shift mode every bank input and output
+has 4.0 ns, except ``scan_en``, which has 6.5 ns: it reaches the banks
+through the top's own buffer tree (up to 2.0 ns at SS) after the top's
+4.0 ns at its port.
 
 Two bank outputs run far across the top. ``fill_ready`` goes from the
 bank to the fill port in the east strip, up to about 450 um, and there

@@ -409,7 +409,7 @@ input_ns = [0.045, 4.000]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.000, 4.000]
+input_ns = [0.000, 6.500]
 
 [[timing.port]]
 name = "scan_in*"
