@@ -1539,6 +1539,96 @@ module l1d_tb;
       if (set_up[0] == 0) sb.error("load after load, alias store: no case set up");
       if (set_up[1] == 0) sb.error("load after load, global page: no case set up");
     end
+
+    // A port 0 store of the complement of a line's half, full mask, is taken
+    // 0 to 7 cycles after beat 0 of the fill that one or two port 0 loads of
+    // that half wait for. After a fill the bank takes new accesses one cycle
+    // before replays, and a second replay follows the first only after two
+    // cycles, so some offsets put the store in the bank ahead of a woken
+    // load's replay while the slot is pinned. Every load must return the
+    // fill's half line. A case reaches the pin when the store is taken after
+    // beat 1 and 8 or more cycles before a woken load's response (one hit
+    // latency and a cycle), and the load after its acknowledgement misses, so
+    // the store left the copy alone.
+    begin
+      string what;
+      int    reached[8];
+      int    newer;
+      what    = "store beside woken loads";
+      reached = '{default: 0};
+      newer   = 0;
+      for (int c = 0; c < 128; c++) begin
+        mapping          page;
+        logic [47:0]     va;
+        longint unsigned line;
+        longint unsigned half;
+        logic [511:0]    filled;
+        lsu_op           loads[$];
+        lsu_op           store;
+        lsu_op           after;
+        longint          release_cycle;
+        longint          beat0;
+        bit              early;
+        bit              missed;
+        int              bank;
+        int              count;
+        int              offset;
+        int              beats;
+        int              reads_before;
+        bank   = c / 16;
+        count  = 1 + (c / 8) % 2;
+        offset = c % 8;
+        page   = new_page(c % 2 ? asid_b : asid_a, c % 8);
+        va     = va_of(page, c % 4, bank, (c / 4) % 2);
+        line   = line_of(page, va);
+        half   = {page.ppn, va[11:6]};
+        filled = sb.half_data(half, sb.version_count(half));
+        beats  = l2.beat0_cycles.size();
+
+        // loads of one half, one read
+        reads_before = sb.l2_reads;
+        l2.hold_line(line);
+        for (int i = 0; i < count; i++) loads.push_back(lsu[0].push(new_load(0, page.asid, va, "load woken by the fill")));
+        wait_reads(reads_before + 1, what);
+        cycles(6);
+        expect_reads(reads_before, 1, $sformatf("%s, %0d loads of one half", what, count));
+
+        // fill and store; beat 0 goes out in the cycle after release_cycle
+        release_cycle = cycle + 4;
+        l2.release_line_at(line, release_cycle);
+        l2.release_line(line);
+        while (cycle < release_cycle + offset) cycles(1);
+        store = lsu[0].push(new_store(page.asid, va, ~filled, '1, "store to the line of woken loads"));
+        foreach (loads[i]) wait_done(loads[i], what);
+        wait_done(store, what);
+
+        // read back
+        reads_before = sb.l2_reads;
+        after = lsu[0].push(new_load(0, page.asid, va, "load after the acknowledgement"));
+        wait_done(after, what);
+        drain(what);
+        missed = sb.l2_reads > reads_before;
+
+        // data and reach
+        beat0 = l2.beat0_cycles.size() > beats ? l2.beat0_cycles[beats] : -1;
+        early = 0;
+        foreach (loads[i]) begin
+          if (store.t_accept + 8 <= loads[i].t_done) early = 1;
+          if (loads[i].rsp_data !== filled) begin
+            newer++;
+            sb.error($sformatf("%s: port 0 load %0d of %0d in bank %0d (taken %0d, answered %0d) does not return the fill's half line%s (beat 0 %0d, store taken %0d)",
+                               what, i + 1, count, bank, loads[i].t_accept, loads[i].t_done,
+                               has_bytes(loads[i].rsp_data, store) ? ", it has the store's bytes" : "",
+                               beat0, store.t_accept));
+          end
+        end
+        if (beat0 >= 0 && store.t_accept > l2.beat1_cycles[beats] && early && missed) reached[bank]++;
+      end
+      $display("hazards: store beside woken loads, pin reached in banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d, %0d loads with newer data",
+               reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7], newer);
+      for (int b = 0; b < 8; b++)
+        if (reached[b] == 0) sb.error($sformatf("%s: no store in bank %0d taken ahead of a woken load's replay that left the copy alone", what, b));
+    end
   endtask
 
   // TEST: FILLS
