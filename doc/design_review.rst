@@ -106,7 +106,9 @@ otherwise.
        echo invalidates, and L's replay misses and returns S's data.
      - high
      - The filled slot is pinned until its waiting loads have replayed.
-     - bench run ``test=hazards`` (load miss, then store miss, same name)
+     - bench run ``test=hazards`` (load miss, then store miss, same name;
+       store hit on the filled slot ahead of a waiting load's replay, in
+       every bank)
    * - C4
      - A fill takes as victim the way that a store hit is about to write
        back, so the store's merged half overwrites the new line.
