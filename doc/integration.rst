@@ -260,24 +260,25 @@ mode on a rebuild of top-route-17). The bank takes 6.5 ns outside for
 tree, and the flat run checks that budget at every position.
 
 There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
-through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,392
-cells) and a second top segment near the west edge to
-``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting output only,
-so the data inverts at every cell; chains 6 to 9 and 15 end with the
-data true, the others inverted. Lengths from the scan shift check of the
-final netlist of top-route-17 (``make scan-shift-top``):
+through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,393
+cells for chain 0, 5,392 for chain 1) and a second top segment near the
+west edge to ``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting
+output only, so the data inverts at every cell; chains 0, 2, 4, 7, 9, 10,
+12, 14 and 15 end with the data true, the others inverted. Lengths from
+the scan shift check of the final netlist of top-route-18 (``make
+scan-shift-top``):
 
 =======  ======  =======  ======  =======  ======  =======  ======
 chain    cells   chain    cells   chain    cells   chain    cells
 =======  ======  =======  ======  =======  ======  =======  ======
-0        5,973   4        6,253   8        6,406   12       7,369
+0        5,974   4        6,254   8        6,407   12       7,370
 1        5,973   5        6,253   9        6,406   13       7,363
-2        5,967   6        6,228   10       6,371   14       7,307
+2        5,968   6        6,229   10       6,372   14       7,308
 3        5,967   7        6,228   11       6,371   15       7,298
 =======  ======  =======  ======  =======  ======  =======  ======
 
-The longest chain needs 7,369 shifts, 73.7 us at 100 MHz; the sixteen
-chains hold 103,733 scan cells. The scan ports
+The longest chain needs 7,370 shifts, 73.7 us at 100 MHz; the sixteen
+chains hold 103,741 scan cells. The scan ports
 have a 500 ps budget in the mission mode and 4.0 ns in the shift mode.
 
 Port budgets

@@ -393,10 +393,14 @@ RTL freeze
 
 The RTL was frozen at commit ``1d9f591`` with ``MQ_DEPTH`` at 8. From
 then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. One change has been made since: commit
+test, named in its commit. Two changes have been made since. Commit
 ``d2cbdb7`` lowers the miss queue's free-entry threshold to ``ROOM_MIN``
 = 4 (Bank pipeline), since two surviving bank mutants showed that entry 7
-of every bank was never allocated.
+of every bank was never allocated. Commit ``e6f6ff7`` mends two
+load-ordering defects that directed testbench cases showed (Bank
+pipeline, Rules): a store record lost at the end of a lookup's cycle 2
+now counts as lost for that lookup, and a fill installs for its own
+loads only while another read of its VA line is outstanding.
 
 The outlines at freeze are these. The bank's die follows from 52%
 starting utilization of its standard cells after scan swap (5,708 um2)
@@ -430,23 +434,23 @@ counts, without fill, tap and decap cells:
 ==============  =======  ===============  ============  ============
 level           plan     after synthesis  after layout  layout run
 ==============  =======  ===============  ============  ============
-l1d_bank, each  24,000   27,376           41,035        bank-route-3
-l1d, own cells  18,000   45,673           89,675        top-route-17
-all             210,000  about 265,000    417,955       both
+l1d_bank, each  24,000   28,119           41,274        bank-route-4
+l1d, own cells  18,000   45,673           91,413        top-route-18
+all             210,000  about 271,000    421,605       both
 ==============  =======  ===============  ============  ============
 
-The bank is 14% over the plan after synthesis. Layout adds 13,700 cells
-a bank (bank-route-3, ``make bank-cell-classes``): 7,207 hold cells
-(5,958 of them on scan inputs for the shift), 3,636 repair buffers and
-resized cells, 2,425 port buffers and 667 clock buffers; bank-route-2 on
+The bank is 17% over the plan after synthesis. Layout adds 13,200 cells
+a bank (bank-route-4, ``make bank-cell-classes``): 7,102 hold cells
+(about 5,900 of them on scan inputs for the shift), 3,133 repair buffers and
+resized cells, 2,433 port buffers and 710 clock buffers; bank-route-2 on
 the first cut of the port budgets added 15,300, 9,537 of them hold cells.
 The top's own logic is 2.5 times the plan after synthesis, mostly the two
 seven-entry response FIFOs with their gather registers and the
-registers of the request and fill buses. Layout adds 44,000 cells
-there (top-route-17): port buffers (2,998), column taps (5,048),
-repeaters and setup buffers on the band's long nets (22,175), the
-scan-enable tree (1,422), the clock tree (1,417), hold cells (10,383:
-879 input hold chains and 9,504 from hold repair) and 636 ECO cells,
-while repair rebuilt 507 cells of logic and removed 584, counted by
+registers of the request and fill buses. Layout adds 45,700 cells
+there (top-route-18): port buffers (2,998), column taps (5,048),
+repeaters and setup buffers on the band's long nets (22,280), the
+scan-enable tree (1,419), the clock tree (1,550), hold cells (11,731:
+770 input hold chains and 10,961 from hold repair) and 805 ECO cells,
+while repair rebuilt 417 cells of logic and removed 508, counted by
 ``make top-cell-classes``. The sizing parameter is already at the
 smallest accepted depth, and no logic was added to reach a size.

@@ -277,3 +277,74 @@ the top's least delay (15 to 100 ps) instead of 0. The repair buffers
 grew by 642 at the tighter setup budgets of the fill and response ports.
 Stitching the chains by clock subtree would remove most of the scan-input
 cells; it is not done.
+
+Run bank-route-4: load-ordering mends, scan_en in the views
+-----------------------------------------------------------
+
+Two load-ordering defects of the miss queue were mended in the RTL
+(commit ``e6f6ff7``; Bank pipeline, Rules):
+
+- A load's check for older unechoed stores of its name read a store's
+  update record in the load's cycle 2, while its hit already used the
+  slot valid bits after the invalidations landing at the end of that
+  cycle. When another name's echo removed the copy that a port 0 store
+  had updated exactly then, the load was neither held nor a hit, merged
+  into a read that the L2 had performed before the store, and returned
+  data without the store's bytes. The check now counts that cycle's slot
+  losses (``updated & ~slot_lost``).
+- Two line reads of one VA line can be outstanding at once (a held
+  load's own read takes no merges, and a global line hits under every
+  ASID). The older read's fill installed a copy that every later lookup
+  hit, so a later load of a port and name could return older data than
+  an earlier one waiting for the younger read. Such a fill now installs
+  for its own woken loads only, as a stale fill does.
+
+Directed cases at the end of ``test_hazards`` (written from the
+interface) fail on the old RTL and pass on the mended one, in Verilator
+and in the four-state simulator::
+
+  old RTL:  hazards: store lost to an alias echo, 12 of 12 alignments set up, 6 loads without the store's bytes
+            hazards: load after load, 8 of 8 alias cases and 8 of 8 global cases set up, 8 and 8 returned older data
+  mended:   hazards: store lost to an alias echo, 12 of 12 alignments set up, 0 loads without the store's bytes
+            hazards: load after load, 8 of 8 alias cases and 8 of 8 global cases set up, 0 and 0 returned older data
+
+The scoreboard now also checks that a later load of a port and name
+returns no older version of any byte than an earlier one. None of the
+random runs (the bench's five seeds and seeds 6 to 45, run outside the
+bench) reaches either defect, so only the directed cases cover them.
+
+The bank's timing views are now written without the mission
+constraints' case analysis on ``scan_en`` (the model writer drops every
+check on a pin that case analysis holds), so they carry its setup and
+hold arcs (about 1.34 ns setup at SS); the top's mission constraints
+remove them again and its shift constraints time them. The bank's shift
+budget for ``scan_en`` is 6.5 ns (specification, Bank port budgets),
+and the shift entries of ``req_port`` and ``req_replay`` ask for the
+derived 95 ps least delay. Neither changed the layout: the clock tree
+and global route stages ran again on the new shift constraints and gave
+the same database, so the routed bank is the one laid out on the mended
+RTL.
+
+========================  ===============  ===============
+figure                    bank-route-3     bank-route-4
+========================  ===============  ===============
+cells after synthesis     27,376           28,119
+cells after layout        41,035           41,274
+hold cells                7,207            7,102
+flow, routed              +30.9 / +10.2    +20.6 / +2.7
+sign-off setup (SS)       +29.3 ps         +22.3 ps
+sign-off hold (FF)        +10.2 ps         +2.6 ps
+sign-off shift setup      not timed on     +1,820 ps
+                          ``scan_en``
+power                     75.98 mW         76.01 mW
+wire length               0.523 m          0.524 m
+mutants, all / control    28/30, 17/20     28/30, 17/20
+========================  ===============  ===============
+
+The worst hold path at FF is a scan link inside the miss queue
+(``u_queue/mreq_wdata[13]`` to ``g_entry[4].entry_wdata[32]/SI``,
++2.6 ps), within the flow's hold margin but below bank-route-3's +10.2 ps.
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``abc196e``: SIGNOFF
+PASS l1d_bank, 28 checks (``runs/signoff_l1d_bank.txt``). The mutant
+draw's survivors are the five of the section above, two renumbered by
+the new lines (108 is now 107, 109 is now 108).
