@@ -17,18 +17,20 @@ ci-top-early: top-synth
 # FULL SIGN-OFF
 # Rebuilds every level to GDS and runs the sign-off command on each level, then the
 # project's own checks. Every part runs; the target fails at the end if any failed.
-# The top's run (most of the time, most of it drc) goes in the background on 10 cores;
-# the bank's run and the own checks that read only the layouts use the other four.
-# Flat timing (about 10 GB a corner) waits for the top's run. The sign-off command judges
-# the static drop of each level; the grid analysis make ir-spread is not part of the verdict.
+# The bank's run comes first: the top's run takes the bank's power and its levels check from
+# the bank's own report, which must already say PASS for the same GDS. The top's run (most
+# of the time, most of it drc) then goes in the background on 10 cores, and the own checks
+# that read only the layouts use the other four. Flat timing (about 8 GB a session) waits
+# for the top's run. The sign-off command judges the static drop of each level; the grid
+# analysis make ir-spread is not part of the verdict.
 # SIGNOFF_FLAGS passes --record or --release to both.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: bank-gds bank-views bank-abstract top-gds
 	@failed=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/l1d_bank.toml -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1d_bank || failed=1; \
 	signoff run signoff/l1d.toml -j 10 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1d \
 	  > $(BUILD)/signoff/l1d.log 2>&1 & top=$$!; \
-	signoff run signoff/l1d_bank.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1d_bank || failed=1; \
 	$(MAKE) bank-check && grep -h "^floorplan check" $(BANK_BUILD)/logs/check_floorplan.log || failed=1; \
 	$(MAKE) top-check && grep -h "^check_floorplan_top" $(TOP_BUILD)/logs/check_floorplan.log || failed=1; \
 	$(MAKE) xcheck || failed=1; \
