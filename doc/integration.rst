@@ -11,9 +11,12 @@ the bank in another top.
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
 come from the final layouts of run top-route-17 (``l1d``) and run
-bank-route-3 (``l1d_bank``), and from the hand-off views written from
-them, unless a row says otherwise. A build from a clean checkout
-reproduces both layouts exactly (the same DEF files).
+bank-route-3 (``l1d_bank``), the layouts of release 1.1, and from the
+hand-off views written from them, unless a row says otherwise. A build
+from a clean checkout reproduces both layouts exactly (the same DEF
+files). The current layouts, top-route-18 and bank-route-4, carry the
+mended miss queue and views with ``scan_en`` arcs; the scan chains and
+the ``scan_en`` tree below are theirs.
 
 Views
 -----
@@ -253,11 +256,11 @@ Both levels have full scan, with every clock gate's test enable on
 ``scan_en``. In the mission mode ``scan_en`` must be held at 0. In the
 shift mode it is high, every clock gate is open and the chains shift at
 100 MHz. ``scan_en`` has its own buffer tree inside the top, which
-takes 0.89 to 2.00 ns at SS from the port to the banks' pins
-(``u_bank0`` nearest, ``u_bank7`` farthest; flat timing of the shift
-mode on a rebuild of top-route-17). The bank takes 6.5 ns outside for
-``scan_en`` in the shift mode, the top's 4.0 ns at its port and the
-tree, and the flat run checks that budget at every position.
+takes 1.00 to 1.96 ns at SS from the port to the banks (``u_bank0``
+nearest, ``u_bank7`` farthest; flat timing of the shift mode on
+top-route-18). The bank takes 6.5 ns outside for ``scan_en`` in the
+shift mode, the top's 4.0 ns at its port and the tree, and the flat run
+checks that budget at every position (5.00 to 5.97 ns on top-route-18).
 
 There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,393

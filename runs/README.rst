@@ -300,3 +300,23 @@ macros.
      - 0 router violations
      - 89,675 (cells)
      - top_route.rst
+   * - bank-route-4
+     - l1d_bank
+     - GDS (load-ordering mends of the miss queue and tag stage; views with scan_en arcs; scan_en shift budget 6.5 ns); full sign-off, SIGNOFF PASS (make signoff --record at abc196e)
+     - +20.6 (flow); +22.3 (sign-off)
+     - 0
+     - +2.7 (FF, flow); +2.6 (sign-off)
+     - not kept
+     - 0 router violations
+     - 41,274 (cells)
+     - bank_route.rst
+   * - top-route-18
+     - l1d
+     - GDS on bank-route-4; flat timing in both modes; sign-off in make signoff --record at abc196e: 28 checks pass, levels failed (the top's run read the bank's report before the bank's run had written it), power and ir without the banks' power
+     - +7.9 (flow); +8.1 (sign-off); +7.6 (flat)
+     - 0
+     - +3.3 (FF, flow); +3.9 (sign-off); +2.6 (FF) (flat)
+     - 30
+     - 0 router violations
+     - 91,413 (cells)
+     - top_route.rst

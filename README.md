@@ -11,72 +11,87 @@ responses and runs the L2 link.
 <img src="doc/images/l1d_routed.png" width="480" alt="routed top">
 <img src="doc/images/l1d_bank_routed.png" width="140" alt="routed bank">
 
-The routed top (run top-route-17, supply straps hidden): eight banks in
+The routed top (run top-route-18, supply straps hidden): eight banks in
 two rows of four, north row mirrored, the band of top logic between them,
 the LSU ports in the west strip and the L2 ports in the east strip. The
-routed bank (run bank-route-3): data macros in two facing pairs on the far
+routed bank (run bank-route-4): data macros in two facing pairs on the far
 edge, the tag and directory row above them, logic toward the 2,436 signal
 pins on the band edge. The top's global-route congestion map of run
-top-route-17 is `doc/images/l1d_groute_congestion.svg`.
+top-route-18 is `doc/images/l1d_groute_congestion.svg`.
 
-**Status: signed off at both levels. Release 1.1 is commit `2557c72`,
-the judged commit** (see Release 1.1).
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`2557c72` with an empty build folder rebuilt both levels, which came out
-identical to runs bank-route-3 and top-route-17 (the same DEF files), ran
-the sign-off command on each under the release bars and every own check,
-and exited 0 after 2 h 46 min:
+**Status: `l1d_bank` is signed off at commit `abc196e`; `l1d` is not
+signed off on the current layouts.** Layouts bank-route-4 and
+top-route-18 carry the two load-ordering mends of the miss queue and the
+`scan_en` timing across the bank boundary (see Changes since release
+1.1). `make signoff SIGNOFF_FLAGS=--record` at that commit rebuilt both
+levels and ran the sign-off command on each and every own check:
 
-- `l1d_bank`: **SIGNOFF PASS** under the release bars, 29 checks
-  (`runs/signoff_l1d_bank_release.txt`).
-- `l1d`: **SIGNOFF PASS** under the release bars, 30 checks
-  (`runs/signoff_l1d_release.txt`), among them drc, lvs, routing, slack
-  (setup +9.2 ps at SS, hold +5.0 ps at FF, both modes), ir (VDD 1.43%,
-  VSS 2.40% against the top's 2.55%), power, goals and record.
-- Own checks of the same run, all passed: the floorplan checks of both
+- `l1d_bank`: **SIGNOFF PASS**, 28 checks (`runs/signoff_l1d_bank.txt`).
+- `l1d`: **SIGNOFF FAIL** on one check, levels; 28 checks passed
+  (`runs/signoff_l1d_top-route-18.txt`), among them drc, lvs, routing,
+  slack (setup +8.1 ps at SS, hold +3.9 ps at FF in the mission mode; in
+  the shift mode `scan_en` into every bank through the bank's views,
+  +2,297 ps at `u_bank7`), goals and mutants. The target started the
+  top's run beside the bank's, and the top's run looked for the bank's
+  report before the bank's run had written it: levels found no passing
+  run of the bank's GDS, and power and ir left the banks' power out
+  (40.86 mW and a drop of 1.13% VDD / 1.17% VSS for the top's own cells
+  alone), so neither figure stands. `signoff run --only levels` on the
+  same files after the bank's run passes. `make signoff` now runs the
+  bank first (`ci.mk`); the top's full run has not been made again.
+- Own checks of the same run: all passed: the floorplan checks of both
   levels, the four-state reset check, scan shift through every chain of
-  both levels, the SLVT share and flat timing of both levels at all eight
-  positions (`runs/top_route.rst`, Release run of 2557c72).
+  both levels (16 top chains, 103,741 scan cells), the SLVT share, and
+  flat timing of both levels at all eight positions (mission mode setup
+  +7.6 ps at SS, hold +2.6 ps at FF; shift mode setup +2,297 ps, hold
+  +2.6 ps at FF; `scan_en` reaches the banks 5.00 to 5.97 ns after their
+  reference register against the 6.5 ns budget). The target exited 1
+  after 3 h 49 min, on the top's verdict alone.
 
-`make handoff` in the same checkout and build wrote the 26 hand-off views
-after two commits that change only the hand-off constraint writer
-(`6518443`, `a854a9d`; it stopped on the bank's budget table first).
+This was a recording run in the working tree, not a release run from a
+clean checkout; `runs/signoff.csv` keeps its bank rows and the top's rows
+of top-route-17. The last release is 1.1 (commit `2557c72`, see Release
+1.1), which has both load-ordering defects; no release run of the mended
+design has been made.
 
-The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. One change
-has been made since, commit `d2cbdb7`, which makes every miss-queue
-entry reachable (specification, section RTL freeze).
+The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. Two changes
+have been made since: commit `d2cbdb7` makes every miss-queue entry
+reachable, and commit `e6f6ff7` mends two load-ordering defects
+(specification, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the final layouts, runs bank-route-3 and top-route-17
-(flow of commit `0605bf6`; the clean checkout of `2557c72` rebuilt both
-identically), from the sign-off command's release run of `2557c72`
-(`runs/signoff_l1d_release.txt`, `runs/signoff_l1d_bank_release.txt`),
-and from the own checks named in each row, run in the same target. The bench figures are from the workload run of the testbench.
+Figures come from the final layouts, runs bank-route-4 and top-route-18
+(commit `abc196e`), from the sign-off command's recording run in
+`make signoff` at that commit (`runs/signoff_l1d.txt`,
+`runs/signoff_l1d_bank.txt`), and from the own checks named in each row,
+run in the same target. The bench figures are from the workload run of the testbench.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +29.3 ps, hold +10.2 ps (sign-off) | bank-route-3 |
-| core clock, top | 1.0 GHz | sign-off: setup +9.2 ps at SS, hold +5.0 ps at FF, both modes | top-route-17 |
-| core clock, both levels flat | 1.0 GHz | setup +9.5 ps (SS); hold +14.8 ps (SS), +5.0 ps (FF) | own check `flat-timing`, top-route-17 |
+| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +22.3 ps, hold +2.6 ps at FF (sign-off) | bank-route-4 |
+| core clock, top | 1.0 GHz | sign-off: setup +8.1 ps at SS, hold +3.9 ps at FF, both modes | top-route-18 |
+| scan shift, top and banks | 100 MHz | sign-off: setup +2,297 ps at SS (`scan_en` into `u_bank7`), hold +3.9 ps at FF | top-route-18 |
+| core clock, both levels flat | 1.0 GHz | setup +7.6 ps (SS); hold +17.4 ps (SS), +2.6 ps (FF); shift mode setup +2,297 ps, `scan_en` at every bank within its 6.5 ns budget | own check `flat-timing`, top-route-18 |
 | hits per clock | >= 2 | 2.0 | bench workload |
 | fill lines per clock, one bank | >= 0.5 | 0.5 | bench workload |
 | hit latency | <= 8 cycles | 7 | bench workload |
 | fill latency | <= 7 cycles | 5 | bench workload |
 | miss-queue entries a bank | 8 | 8, every entry allocated in the full-queue case | bench `test=fills` |
-| LSU port budgets | 650 ps in and out | constrained and met (setup +9.2 ps at `lsu0_req_id[1]`) | top-route-17 |
-| L2 port budgets | 450 ps in and out | constrained and met | top-route-17 |
-| bank port budgets | derived from the flat run | applied for 23 of 24 groups; port-0 store data at the first cut's 600 ps setup (see Open) | bank-route-3 |
-| bank port slack, all eight positions, flat | >= 0 | setup in >= 73.6 ps, out >= 113.7 ps; hold in >= 52.8 ps, out >= 34.6 ps at FF (top-route-16 on the first cut: 20.9, 24.1, 69.4, 41.2 ps) | own check `flat-timing`, top-route-17 (`runs/port_budgets_top-route-17.txt`) |
-| bank starting utilization | 52% | 51.9% (outline at freeze) | bank-route-3, own check `bank-check` |
-| channels between banks | <= 12 um | 10.8 um | top-route-17 |
-| static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-3 |
-| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes) | top-route-17 |
-| bank clock pins balanced | within 20 ps | 7.9 ps at SS, 15.9 ps at FF (routed, flow) | top-route-17 |
-| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-3, top-route-17 |
-| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 27,376 after synthesis, 41,035 after layout | bank-route-3 |
-| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 89,675 after the ECO | top-route-17 |
-| cells, all (210,000 in the plan) | | about 265,000 after synthesis, 417,955 after layout | |
+| LSU port budgets | 650 ps in and out | constrained and met (setup +8.1 ps at `lsu0_req_wdata[226]`) | top-route-18 |
+| L2 port budgets | 450 ps in and out | constrained and met | top-route-18 |
+| bank port budgets | derived from the flat run | applied for 23 of 24 groups; port-0 store data at the first cut's 600 ps setup (see Open) | bank-route-4 |
+| bank port slack, all eight positions, flat | >= 0 | setup in >= 63.3 ps, out >= 83.0 ps; hold in >= 127.5 ps, out >= 59.8 ps at SS | own check `flat-timing`, top-route-18 (by group for top-route-17 in `runs/port_budgets_top-route-17.txt`) |
+| bank starting utilization | 52% | 52.15% (outline at freeze; the check allows 1 point) | bank-route-4, own check `bank-check` |
+| channels between banks | <= 12 um | 11.02 um (column origins 134.352 um apart, bank 123.336 um wide; the setting of 10.8 um rounds up to the placement grid) | top-route-18 |
+| static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-4 |
+| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes); not judged with the banks' power on top-route-18 (see Open) | top-route-17 |
+| bank clock pins balanced | within 20 ps | 8.7 ps at SS, 6.9 ps at FF (routed, flow) | top-route-18 |
+| SLVT share | at most 32% of cells | bank 8.6%, top's own 20.5%, all 11.2% (3,539, 18,753 and 47,065 cells) | own check `vt-share`, bank-route-4, top-route-18 |
+| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-4, top-route-18 |
+| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 28,119 after synthesis, 41,274 after layout | bank-route-4 |
+| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 91,413 after the ECO | top-route-18 |
+| cells, all (210,000 in the plan) | | about 271,000 after synthesis, 421,605 after layout | |
 
 ## What is closed and what is open
 
@@ -91,41 +106,64 @@ Closed:
   testbench case fills all eight entries of a bank and checks
   `req_ready`, replays and the order at the L2, and the two bank mutants
   on entry 7 are caught by it;
+- two load-ordering defects of the bank, mended (commit `e6f6ff7`, Bank
+  pipeline, Rules): a port 0 load lost a store's bytes when another
+  name's echo removed the updated copy in the load's tag-read cycle, and a
+  later load of a port and name could hit a fill older than the read that
+  an earlier load waited for. Directed cases in `test=hazards` fail on the
+  old RTL and pass on the mended one, and the scoreboard checks on every
+  run that a later load of a port and name returns no older data than an
+  earlier one (`runs/bank_route.rst`, Run bank-route-4). A third directed
+  case there catches the top draw's new survivor on pinned slots (a store
+  taken ahead of a woken load's replay must leave the copy alone);
+- `scan_en` timed across the bank boundary: the timing views of both
+  levels keep its setup and hold arcs, so the top's sign-off times the
+  shift-mode path from its port to each bank; `make flat-timing` runs the
+  shift mode too and checks `scan_en` at every bank against the bank's
+  shift budget, 6.5 ns (the top's locked 4.0 ns at its port and its tree
+  of up to 2.0 ns); the bank's shift entries of `req_port` and
+  `req_replay` ask for the derived 95 ps least delay;
 - the bank port budgets, derived from the flat run of the released
   layouts (top-route-16 on bank-route-2) for 24 port groups, with each
   group's margin taken from the change of its share between two layouts
   of the same netlists, hold budgets from the top's least delay in both
-  modes, and applied: the bank closes at them (bank-route-3), the top is
-  rebuilt on that bank (top-route-17), and the flat run checks every
-  position (`runs/port_budgets_top-route-17.txt`, before and after by
-  group). The port-0 store data keep the first cut's setup budget (see
-  Open);
+  modes, and applied: the bank closes at them (bank-route-3, and
+  bank-route-4 on the mended RTL), the top is rebuilt on that bank, and
+  the flat run checks every position (`runs/port_budgets_top-route-17.txt`,
+  before and after by group). The port-0 store data keep the first cut's
+  setup budget (see Open);
 - the bank: GDS, Liberty views one corner a session, a balancing view for
   the top's tree, routed abstract, the outline at RTL freeze kept;
-  **SIGNOFF PASS l1d_bank** under the release bars in the clean-checkout
-  run of `2557c72`; its cells by class (`make bank-cell-classes`): 41,035
-  after layout against 42,939 on the first cut, 2,330 fewer hold cells;
-- the top on the rebudgeted bank (top-route-17): **SIGNOFF PASS l1d**
-  under the release bars in the same run; its static drop is judged by
-  the sign-off command against the top's share (2.55%), and
-  `make ir-spread` stays as the grid's design analysis;
+  **SIGNOFF PASS l1d_bank** on bank-route-4 at `abc196e`; its cells by
+  class (`make bank-cell-classes`): 41,274 after layout;
+- the top's layout on that bank (top-route-18), with 28 of its
+  sign-off checks passed (see Open); its static drop is judged by the
+  sign-off command against the top's share (2.55%), and `make ir-spread`
+  stays as the grid's design analysis;
 - the top's die within its goal (602.640 x 537.300 um, 323,798 um2);
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
   width;
-- `runs/signoff.csv` from recording runs of each level's released
-  layout, each a run of its own (bank-route-3: SIGNOFF PASS, 28 checks;
-  top-route-17: SIGNOFF PASS, 29 checks, `runs/signoff_l1d.txt`);
+- `runs/signoff.csv`: the bank's rows from the recording run of
+  bank-route-4 (`runs/signoff_l1d_bank.txt`), the top's from the
+  recording run of top-route-17 (`runs/signoff_l1d.txt`);
 - hand-off views (`make handoff`, with a manifest) and the integration
   notes (`doc/integration.rst`), including how to derive the bank's
-  budgets for another top;
+  budgets for another top; the top's views now carry `scan_en` arcs for
+  the chip's shift mode;
 - own checks, each seen to fail on a bad input (the `*-faults` targets):
   scan shift through every chain, the four-state reset check, flat timing
-  at all eight positions, SLVT share, the floorplan checks, the bump
+  at all eight positions in both modes with `scan_en` at every bank, SLVT share, the floorplan checks, the bump
   positions of the top's supply, the spread-current drop analysis, the
   read-back of the hand-off constraints and the budget derivation.
 
 Open:
+- `l1d` is not signed off on top-route-18. Its run in `make signoff`
+  failed levels and judged power and ir without the banks' power, since
+  the target started it beside the bank's run (Status). The target now
+  runs the bank first; the top's full run (about 2 h 45 min) has to be
+  made again, with `--record`, and its figures (power, drop, wire length)
+  entered here.
 - The port-0 store data (`req_p0_wdata`, `req_p0_wmask`) keep the first
   cut's 600 ps setup budget instead of the derived 830 ps; the derived
   30 ps hold budget is applied. Three bank runs at 830 ps ended at
@@ -135,19 +173,9 @@ Open:
   which costs some 80 ps at SS (specification, Rebudget from the flat
   run). Every position passes flat with the bank as built (see the
   table).
-- The shift-mode budget of the bank's `scan_en` is inconsistent with the
-  top's. The bank takes 4.0 ns outside, as every port, and the top takes
-  4.0 ns at its own port, but the top's scan-enable tree adds 0.89 to
-  2.00 ns at SS on a rebuild of top-route-17, which repeats its flat
-  mission-mode figures. Flat, `scan_en` reaches the banks
-  4.88 to 5.99 ns after their reference register, so `make flat-timing`
-  fails in the shift mode at SS at all eight positions. Shift timing
-  itself is met flat (setup +2,345 ps at SS, into `u_bank7`'s clock
-  gates). The bank's budget or the top's tree must change.
-
 Weaknesses found and listed:
-- The top's global route leaves 57 tracks over the adjusted capacity on
-  52 gcell edges in top-route-17 (64 on 63 in top-route-16), in the band
+- The top's global route leaves 30 tracks over the adjusted capacity on
+  29 gcell edges in top-route-18 (57 on 52 in top-route-17), in the band
   over the first and second columns and at the east strip's fence edge.
   The router reports free tracks on every such edge: the overflow is into
   the 20% held back for detailed routing, which then routes with no
@@ -156,19 +184,28 @@ Weaknesses found and listed:
   horizontal layers are fullest (guide counts in `runs/top_route.rst`).
   Detailed routing was started anyway, which departs from the rule of
   routing in detail only with no overflow.
-- The LSU and L2 inputs have a narrow window at both ends (setup +9.2 ps
-  at SS on `lsu0_req_id[1]`, hold +5.0 ps at FF, sign-off of
-  top-route-17): the input delay counts from the reference register's
+- The LSU and L2 inputs have a narrow window at both ends (setup +8.1 ps
+  at SS on `lsu0_req_wdata[226]`, hold +3.9 ps at FF on
+  `lsu0_req_wdata[493]`, sign-off of top-route-18): the input delay counts from the reference register's
   clock and the capture from the port register's, so the 5% derates on
   about 500 ps of tree take some 50 ps of the window.
-- The top's own cells (45,673 after synthesis, 89,675 after the ECO) are
+- The top's own cells (45,673 after synthesis, 91,413 after the ECO) are
   well above the plan's 18,000, mostly the response FIFOs, the gather
   register, repeaters on the band and hold cells (specification, Sizes
   at MQ_DEPTH 8).
-- 5,958 of the bank's 7,207 hold cells pad scan inputs for the shift
+- About 5,900 of the bank's 7,102 hold cells pad scan inputs for the shift
   mode: chains are stitched by location, so links join registers on
   different gated subtrees. Stitching by clock subtree would remove most
   of them; it is not done (`runs/bank_route.rst`).
+- The bank's hold margin at FF is +2.6 ps in sign-off (bank-route-4, a
+  scan link inside the miss queue), against +10.2 ps in bank-route-3.
+- The top's `scan_en` reaches the banks through a chain of slew-repair
+  buffers (0.89 to 2.00 ns at SS), not a planned tree; the shift mode
+  meets timing by over 2 ns and the bank's budget allows for it.
+- Random traffic in the bench does not reach either load-ordering defect
+  (none of the five bench seeds nor seeds 6 to 45 did on the old RTL);
+  only the directed cases cover them. The two new pipeline rules are not
+  in the Murphi models (`doc/model.rst`).
 - Five mutants of the bank's draw and six of the top's survive, none
   visible at a port of `l1d` under legal stimulus by the argument and
   probe counts recorded for each (`runs/bank_route.rst`,
@@ -195,6 +232,30 @@ then in `runs/signoff.csv`, where the top's power, slack and wire length
 were still top-route-15's (all within 2%: power 649.0 against 647.8 mW,
 wire length 3.447 against 3.460 m, setup +9.2 against +11.1 ps); the
 recording run of top-route-17 came after the release run.
+
+Release 1.1 has two defects found since: the load-ordering defects of
+the bank's miss queue (a lost port 0 store under an alias echo, and a
+later load of a port and name returning older data than an earlier
+one), and no timing of `scan_en` across the bank boundary in the shift
+mode (its views had no arcs on `scan_en`, and the bank's shift budget for
+it could not be met by any top). Both are mended on main and signed off
+there, but not in a release.
+
+Changes since release 1.1:
+- the two load-ordering mends of the miss queue and tag stage, with
+  directed testbench cases and a scoreboard check of load-after-load
+  order (`e6f6ff7`, `c97d1d8` to `58a48a0`), and a directed case for
+  stores on pinned slots (`cedabfc`);
+- timing views of both levels with `scan_en` arcs, flat timing of the
+  shift mode with `scan_en` at every bank, the bank's shift budget for
+  `scan_en` at 6.5 ns, and the shift entries of `req_port` and
+  `req_replay` at 95 ps (`7753516` to `0edc096`);
+- the top's floorplan and placement wait for the bank's views
+  (`853f0eb`), the four-state simulator runs on a pinned thread count
+  (`d81b545`), and `make signoff` runs the bank's sign-off before the
+  top's;
+- the interface, bank port and pipeline notes corrected where they were
+  false or silent (`1dda3ce`).
 
 Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
@@ -250,8 +311,11 @@ checkout.
 The tools that each step runs, and their versions, are listed in
 `tools/README.rst`. The project needs the `signoff` command installed on
 the machine; only its SIGNOFF PASS counts as signed off. A full sign-off
-run of the top needs about 33 GB of memory and two and a half hours on 10 threads; `make signoff`
-from a clean checkout took 2 h 46 min on 15 cores (commit `2557c72`). The
+run of the top needs about 33 GB of memory and two and a half hours on 10 threads (3 h 30 min in
+`make signoff` at `abc196e`, beside the own checks); `make signoff`
+from a clean checkout took 2 h 46 min on 15 cores (commit `2557c72`), with the two levels' runs side
+by side. The target now runs the bank's sign-off first (about 45 minutes more), because the top's
+run reads the bank's report. The
 top's run writes about 16 GB of reports; the run of `2aa5a20` stopped when
 the disk filled, so keep some 40 GB free for `make signoff`.
 
