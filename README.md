@@ -39,7 +39,7 @@ levels and ran the sign-off command on each and every own check:
   alone), so neither figure stands. `signoff run --only levels` on the
   same files after the bank's run passes. `make signoff` now runs the
   bank first (`ci.mk`); the top's full run has not been made again.
-- Own checks of the same run: all passed: the floorplan checks of both
+- Own checks of the same run, all passed: the floorplan checks of both
   levels, the four-state reset check, scan shift through every chain of
   both levels (16 top chains, 103,741 scan cells), the SLVT share, and
   flat timing of both levels at all eight positions (mission mode setup
@@ -274,9 +274,9 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `f0e33a5`, the records of the release, in 8 minutes,
-with four cores for its sign-off steps while a recording run shared the
-machine.
+a clean clone of `475eb49` in about 13 minutes, beside the sign-off run;
+the later commits change the sign-off target's order, records and
+documents only.
 
 ## Release 1.0
 
