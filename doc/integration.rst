@@ -10,13 +10,10 @@ the bank in another top.
 
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
-come from the final layouts of run top-route-17 (``l1d``) and run
-bank-route-3 (``l1d_bank``), the layouts of release 1.1, and from the
-hand-off views written from them, unless a row says otherwise. A build
-from a clean checkout reproduces both layouts exactly (the same DEF
-files). The current layouts, top-route-18 and bank-route-4, carry the
-mended miss queue and views with ``scan_en`` arcs; the scan chains and
-the ``scan_en`` tree below are theirs.
+come from the final layouts of run top-route-18 (``l1d``) and run
+bank-route-4 (``l1d_bank``), and from the hand-off views written from
+them at commit e412915, unless a row says otherwise. A build from a
+clean checkout reproduces both layouts exactly (the same DEF files).
 
 Views
 -----
@@ -149,20 +146,21 @@ straps of its rail under it (one at the die edges), at five points over
 
 The specification gives each rail 3% of static drop: 0.45% to the bank
 and 2.55% to the top, a split taken from the sign-off command's own
-figures at each level (specification, Layers). From the release run of
-commit 2557c72 on top-route-17 (power run at the command's corner, the
-top 649.0 mW in all, each bank 76.0 mW) and ``make ir-spread`` run in
-the same checkout on that run's power and drop results:
+figures at each level (specification, Layers). From the top's recording
+run at commit e412915 on top-route-18 (power run at the command's
+corner, the top 648.9 mW in all, each bank 76.0 mW from the bank's run
+of bank-route-4) and ``make ir-spread`` on that run's power and drop
+results:
 
 =====================================================  ==========  ==========
 drop                                                   VDD         VSS
 =====================================================  ==========  ==========
 bank alone, its own run                                0.40%       0.37%
-top, each bank's current spread as its own run draws   0.98%       1.10%
+top, each bank's current spread as its own run draws   0.99%       1.10%
 it (own check ``ir-spread``, worst position)
-top, worst node anywhere (``ir-spread``: VDD at a      1.06%       1.10%
-west-edge filler, VSS over ``u_bank4``)
-both levels at the worst position (``ir-spread``)      1.39%       1.48%
+top, worst node anywhere (``ir-spread``: VDD at a      1.13%       1.17%
+west-edge filler, VSS at a clock buffer in the band)
+both levels at the worst position (``ir-spread``)      1.39%       1.47%
 top, the sign-off command's model (each bank's         1.43%       2.40%
 current at the middle of its strap pins)
 =====================================================  ==========  ==========
@@ -184,30 +182,30 @@ reference of every port budget, and not by the latest register. The
 Liberty views give the clock tree path from ``clk`` to the earliest and
 the latest register with the 5% derates, which bracket that mean.
 
-The table below is from the hand-off views of top-route-17 (``make
-handoff`` after the release run of commit 2557c72): the mean register
-arrival is the one that the constraint writer reports for the reference
-pin's choice, the Liberty clock tree paths are the views' own, and the
-bank clock pins' mean is the flow's report of the routed layout.
+The table below is from the hand-off views of top-route-18 (``make
+handoff`` at commit e412915): the mean register arrival is the one that
+the constraint writer reports for the reference pin's choice, the
+Liberty clock tree paths are the views' own, and the bank clock pins'
+mean is the flow's report of the routed layout.
 
 =======  ====================  ===================  ====================
 corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
                                slew (ps)
 =======  ====================  ===================  ====================
-SS       499.9                 455.2 to 504.0       290.5
-TT       389.7                 358.5 to 398.5       not reported
-FF       331.2                 306.0 to 344.6       200.5
+SS       486.4                 448.0 to 495.4       263.8
+TT       381.0                 355.8 to 390.3       not reported
+FF       325.8                 303.3 to 336.8       187.4
 =======  ====================  ===================  ====================
 
-For the bank alone the mean register arrival is 213.6 ps at SS, 165.2 ps
-at TT and 139.6 ps at FF, and its views' clock tree path runs from 187.5
-to 228.7 ps at SS, 146.4 to 181.9 ps at TT and 123.5 to 157.3 ps at FF
-(run bank-route-3, extracted with via resistance). In the top the eight
-bank clock pins stay within 7.9 ps of each other at SS and 15.9 ps at
+For the bank alone the mean register arrival is 227.4 ps at SS, 174.8 ps
+at TT and 147.0 ps at FF, and its views' clock tree path runs from 196.3
+to 243.4 ps at SS, 152.6 to 189.5 ps at TT and 128.6 to 160.8 ps at FF
+(run bank-route-4, extracted with via resistance). In the top the eight
+bank clock pins stay within 8.7 ps of each other at SS and 6.9 ps at
 FF, against a limit of 20 ps. Timed flat, the banks' mean register
-arrival lies -4.1 to +2.6 ps from the top's at SS and -2.2 to +13.4 ps at
-FF (flat timing of the release run).
+arrival lies -5.8 to +3.4 ps from the top's at SS and +2.9 to +10.1 ps at
+FF (flat timing of top-route-18).
 
 The port registers sit close to the mean arrival, which the budgets
 count from. The table gives their clock latency in the final layout.
@@ -216,8 +214,8 @@ count from. The table gives their clock latency in the final layout.
 corner   west (LSU) registers    east (L2)           offset from the mean
          (ps)                    registers (ps)      arrival (ps)
 =======  ======================  ==================  ======================
-SS       478.6 to 508.4          493.6 to 509.8      -21.3 to +9.9
-FF       317.0 to 340.5          325.6 to 346.9      -14.2 to +15.7
+SS       467.3 to 495.2          476.2 to 494.1      -19.1 to +8.8
+FF       318.0 to 335.2          313.2 to 329.2      -12.6 to +9.4
 =======  ======================  ==================  ======================
 
 Reset
@@ -290,8 +288,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_rsp_gather/g_fifo[1].g_entry[3].held[84]$_DFF_P_/CLK`` in the
-hand-off views of top-route-17), given to
+(``u_rsp_gather/gathered_p0[370]$_DFF_P_/CLK`` in the hand-off views
+of top-route-18), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register
@@ -320,11 +318,16 @@ The budgets assume the following of the LSU and the L2:
 - Inputs are driven as by a BUFx4_ASAP7_75t_R, and each output sees at
   most 5 fF.
 
-The margin on these paths is thin. The sign-off timing of top-route-17
-met setup at SS with +9.2 ps (``lsu0_req_id[1]`` into the LSU port's
-head register) and hold at FF with +5.0 ps over all paths; in
-top-route-16 the L2 fill inputs held by +4.9 ps at FF. A neighbour that takes more than its budget must
-be met by a new budget and a new layout of ``l1d``.
+The margin on these paths is thin. The sign-off timing of top-route-18
+met setup at SS with +8.1 ps (``lsu0_req_wdata[226]`` into the LSU
+port's head register) and hold at FF with +3.9 ps over all paths
+(``lsu0_req_wdata[493]``). The hold figure holds for the BUFx4 driver
+only. With an ideal input transition, as the hand-off timing views are
+written, the least hold slack at FF is -1.4 ps (``lsu1_req_valid`` into
+``u_lsu_port1/head_valid``, in the session that writes the FF view), and
+three L2 fill inputs lie between -1.3 and -0.8 ps. A stronger driver than BUFx4, or an input that changes
+before the edge, must be met by a new budget and a new layout of
+``l1d``, as must a neighbour that takes more than its setup budget.
 
 Bank budgets in another context
 -------------------------------
@@ -383,5 +386,5 @@ taken again once better models are at hand.
   netlists together and are the better reference for the bank ports.
 - The SPEF files of all corners carry the platform's one RC model.
 - The top's drop run counts each bank by the power of the bank's own run
-  (75.98 mW for bank-route-3) and assumes the bump
+  (76.0 mW for bank-route-4) and assumes the bump
   pattern above.

@@ -312,7 +312,7 @@ macros.
      - bank_route.rst
    * - top-route-18
      - l1d
-     - GDS on bank-route-4; flat timing in both modes; sign-off in make signoff --record at abc196e: 28 checks pass, levels failed (the top's run read the bank's report before the bank's run had written it), power and ir without the banks' power
+     - GDS on bank-route-4; flat timing in both modes; sign-off in make signoff --record at abc196e: 28 checks pass, levels failed (the top's run read the bank's report before the bank's run had written it), power and ir without the banks' power; the top's recording run alone at e412915 on the same files: SIGNOFF PASS, 29 checks
      - +7.9 (flow); +8.1 (sign-off); +7.6 (flat)
      - 0
      - +3.3 (FF, flow); +3.9 (sign-off); +2.6 (FF) (flat)

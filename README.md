@@ -19,40 +19,38 @@ edge, the tag and directory row above them, logic toward the 2,436 signal
 pins on the band edge. The top's global-route congestion map of run
 top-route-18 is `doc/images/l1d_groute_congestion.svg`.
 
-**Status: `l1d_bank` is signed off at commit `abc196e`; `l1d` is not
-signed off on the current layouts.** Layouts bank-route-4 and
-top-route-18 carry the two load-ordering mends of the miss queue and the
-`scan_en` timing across the bank boundary (see Changes since release
-1.1). `make signoff SIGNOFF_FLAGS=--record` at that commit rebuilt both
-levels and ran the sign-off command on each and every own check:
+**Status: both levels are signed off on the current layouts,
+bank-route-4 and top-route-18.** They carry the two load-ordering mends
+of the miss queue and the `scan_en` timing across the bank boundary (see
+Changes since release 1.1).
 
-- `l1d_bank`: **SIGNOFF PASS**, 28 checks (`runs/signoff_l1d_bank.txt`).
-- `l1d`: **SIGNOFF FAIL** on one check, levels; 28 checks passed
-  (`runs/signoff_l1d_top-route-18.txt`), among them drc, lvs, routing,
-  slack (setup +8.1 ps at SS, hold +3.9 ps at FF in the mission mode; in
-  the shift mode `scan_en` into every bank through the bank's views,
-  +2,297 ps at `u_bank7`), goals and mutants. The target started the
-  top's run beside the bank's, and the top's run looked for the bank's
-  report before the bank's run had written it: levels found no passing
-  run of the bank's GDS, and power and ir left the banks' power out
-  (40.86 mW and a drop of 1.13% VDD / 1.17% VSS for the top's own cells
-  alone), so neither figure stands. `signoff run --only levels` on the
-  same files after the bank's run passes. `make signoff` now runs the
-  bank first (`ci.mk`); the top's full run has not been made again.
-- Own checks of the same run, all passed: the floorplan checks of both
-  levels, the four-state reset check, scan shift through every chain of
-  both levels (16 top chains, 103,741 scan cells), the SLVT share, and
-  flat timing of both levels at all eight positions (mission mode setup
-  +7.6 ps at SS, hold +2.6 ps at FF; shift mode setup +2,297 ps, hold
-  +2.6 ps at FF; `scan_en` reaches the banks 5.00 to 5.97 ns after their
-  reference register against the 6.5 ns budget). The target exited 1
-  after 3 h 49 min, on the top's verdict alone.
+- `l1d_bank`: **SIGNOFF PASS**, 28 checks, in `make signoff
+  SIGNOFF_FLAGS=--record` at commit `abc196e`, which rebuilt both levels
+  and ran every own check (`runs/signoff_l1d_bank.txt`).
+- `l1d`: **SIGNOFF PASS**, 29 checks, in the top's recording run
+  `signoff run signoff/l1d.toml --record` on the same layouts, with the
+  working tree at commit `e412915` and the bank's report of `abc196e` in
+  place (`runs/signoff_l1d.txt`). No sign-off input changed between the
+  two commits. The top's run inside `make signoff` at `abc196e` had
+  failed levels alone, since the target then started it beside the
+  bank's run and it read the bank's report before that existed
+  (`runs/signoff_l1d_top-route-18.txt`); the target now runs the bank
+  first.
+- Own checks of `make signoff` at `abc196e`, all passed: the floorplan
+  checks of both levels, the four-state reset check, scan shift through
+  every chain of both levels (16 top chains, 103,741 scan cells), the
+  SLVT share, and flat timing of both levels at all eight positions
+  (mission mode setup +7.6 ps at SS, hold +2.6 ps at FF; shift mode
+  setup +2,297 ps, hold +2.6 ps at FF; `scan_en` reaches the banks 5.00
+  to 5.97 ns after their reference register against the 6.5 ns budget).
+  The drop analysis `make ir-spread` was run on the top's recording run.
 
-This was a recording run in the working tree, not a release run from a
-clean checkout; `runs/signoff.csv` keeps its bank rows and the top's rows
-of top-route-17. The last release is 1.1 (commit `2557c72`, see Release
-1.1), which has both load-ordering defects; no release run of the mended
-design has been made.
+These are recording runs in the working tree, not a release run from a
+clean checkout; `runs/signoff.csv` holds both levels' rows from them.
+The last release is 1.1 (commit `2557c72`, see Release 1.1), which has
+both load-ordering defects; no release run of the mended design has
+been made. The hand-off views of the current layouts were written by
+`make handoff` at commit `e412915`.
 
 The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. Two changes
 have been made since: commit `d2cbdb7` makes every miss-queue entry
@@ -62,10 +60,11 @@ reachable, and commit `e6f6ff7` mends two load-ordering defects
 ## Targets and results
 
 Figures come from the final layouts, runs bank-route-4 and top-route-18
-(commit `abc196e`), from the sign-off command's recording run in
-`make signoff` at that commit (`runs/signoff_l1d.txt`,
-`runs/signoff_l1d_bank.txt`), and from the own checks named in each row,
-run in the same target. The bench figures are from the workload run of the testbench.
+(built at commit `abc196e`), from the sign-off command's recording runs
+of the bank (`make signoff` at `abc196e`, `runs/signoff_l1d_bank.txt`)
+and of the top (at `e412915`, `runs/signoff_l1d.txt`), and from the own
+checks named in each row, run in `make signoff` at `abc196e`. The bench
+figures are from the workload run of the testbench.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -85,7 +84,8 @@ run in the same target. The bench figures are from the workload run of the testb
 | bank starting utilization | 52% | 52.15% (outline at freeze; the check allows 1 point) | bank-route-4, own check `bank-check` |
 | channels between banks | <= 12 um | 11.02 um (column origins 134.352 um apart, bank 123.336 um wide; the setting of 10.8 um rounds up to the placement grid) | top-route-18 |
 | static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-4 |
-| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes); not judged with the banks' power on top-route-18 (see Open) | top-route-17 |
+| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes, with each bank at its own run's 76.0 mW) | top-route-18 |
+| power, whole block (TT, workload) | no limit | 648.9 mW (sign-off power, each bank 76.0 mW) | top-route-18 |
 | bank clock pins balanced | within 20 ps | 8.7 ps at SS, 6.9 ps at FF (routed, flow) | top-route-18 |
 | SLVT share | at most 32% of cells | bank 8.6%, top's own 20.5%, all 11.2% (3,539, 18,753 and 47,065 cells) | own check `vt-share`, bank-route-4, top-route-18 |
 | die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-4, top-route-18 |
@@ -136,21 +136,22 @@ Closed:
   the top's tree, routed abstract, the outline at RTL freeze kept;
   **SIGNOFF PASS l1d_bank** on bank-route-4 at `abc196e`; its cells by
   class (`make bank-cell-classes`): 41,274 after layout;
-- the top's layout on that bank (top-route-18), with 28 of its
-  sign-off checks passed (see Open); its static drop is judged by the
-  sign-off command against the top's share (2.55%), and `make ir-spread`
-  stays as the grid's design analysis;
+- the top's layout on that bank (top-route-18), **SIGNOFF PASS l1d**
+  in its recording run at `e412915`, 29 checks; its static drop is
+  judged by the sign-off command against the top's share (2.55%), and
+  `make ir-spread` stays as the grid's design analysis;
 - the top's die within its goal (602.640 x 537.300 um, 323,798 um2);
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
   width;
 - `runs/signoff.csv`: the bank's rows from the recording run of
   bank-route-4 (`runs/signoff_l1d_bank.txt`), the top's from the
-  recording run of top-route-17 (`runs/signoff_l1d.txt`);
-- hand-off views (`make handoff`, with a manifest) and the integration
-  notes (`doc/integration.rst`), including how to derive the bank's
-  budgets for another top; the top's views now carry `scan_en` arcs for
-  the chip's shift mode;
+  recording run of top-route-18 (`runs/signoff_l1d.txt`);
+- hand-off views of bank-route-4 and top-route-18 (`make handoff` at
+  `e412915`, with a manifest) and the integration notes
+  (`doc/integration.rst`), including how to derive the bank's budgets
+  for another top; the views of both levels carry `scan_en` arcs for the
+  chip's shift mode;
 - own checks, each seen to fail on a bad input (the `*-faults` targets):
   scan shift through every chain, the four-state reset check, flat timing
   at all eight positions in both modes with `scan_en` at every bank, SLVT share, the floorplan checks, the bump
@@ -158,12 +159,9 @@ Closed:
   read-back of the hand-off constraints and the budget derivation.
 
 Open:
-- `l1d` is not signed off on top-route-18. Its run in `make signoff`
-  failed levels and judged power and ir without the banks' power, since
-  the target started it beside the bank's run (Status). The target now
-  runs the bank first; the top's full run (about 2 h 45 min) has to be
-  made again, with `--record`, and its figures (power, drop, wire length)
-  entered here.
+- No release run of the mended design: both levels are signed off in
+  recording runs in the working tree (Status), not by `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout.
 - The port-0 store data (`req_p0_wdata`, `req_p0_wmask`) keep the first
   cut's 600 ps setup budget instead of the derived 830 ps; the derived
   30 ps hold budget is applied. Three bank runs at 830 ps ended at
@@ -189,6 +187,11 @@ Weaknesses found and listed:
   `lsu0_req_wdata[493]`, sign-off of top-route-18): the input delay counts from the reference register's
   clock and the capture from the port register's, so the 5% derates on
   about 500 ps of tree take some 50 ps of the window.
+- The input hold margin rests on the BUFx4 driver of the constraints.
+  With an ideal input transition, as the top's hand-off timing views are
+  written, hold at FF is -1.4 ps on `lsu1_req_valid` and down to -1.3 ps
+  on three L2 fill inputs (the session that writes the FF view of
+  top-route-18); the integration notes state the limit on the driver.
 - The top's own cells (45,673 after synthesis, 91,413 after the ECO) are
   well above the plan's 18,000, mostly the response FIFOs, the gather
   register, repeaters on the band and hold cells (specification, Sizes
@@ -311,8 +314,9 @@ checkout.
 The tools that each step runs, and their versions, are listed in
 `tools/README.rst`. The project needs the `signoff` command installed on
 the machine; only its SIGNOFF PASS counts as signed off. A full sign-off
-run of the top needs about 33 GB of memory and two and a half hours on 10 threads (3 h 30 min in
-`make signoff` at `abc196e`, beside the own checks); `make signoff`
+run of the top needs about 33 GB of memory and two and a half to three hours on 10 threads (3 h 0 min alone at
+`e412915`, 3 h 30 min in `make signoff` at `abc196e` beside the own
+checks); `make signoff`
 from a clean checkout took 2 h 46 min on 15 cores (commit `2557c72`), with the two levels' runs side
 by side. The target now runs the bank's sign-off first (about 45 minutes more), because the top's
 run reads the bank's report. The
