@@ -3,14 +3,16 @@ RUMUR ?= rumur
 THREADS ?= 2
 LIMIT ?= 300
 
-MODELS := messages messages_reset messages_victim pipeline pipeline_victim pipeline_flush
+MODELS := messages messages_reset messages_victim messages_shared pipeline pipeline_victim pipeline_flush \
+          pipeline_shared
 
 # rule switches that, set to 0, give back the text that failed
 WRITTEN := messages:REMAP_AT_PACKET messages:OLDER_NOT_HELD messages:STALE_FOR_WAITERS \
            messages_reset:NO_PACKET_IN_SYNC messages_reset:READY_AFTER_SYNC \
            messages:OWN_READ messages:OWN_SLOT \
            pipeline:PIN_FROM_DIRECTORY pipeline:VALID_AT_COMPARE pipeline:WOKEN_UNTIL_COMPARE \
-           pipeline:OWN_READ pipeline:ECHO_WITH_INVALIDATE
+           pipeline:OWN_READ pipeline:ECHO_WITH_INVALIDATE \
+           messages_shared:SHARED_FILL pipeline_shared:SHARED_FILL
 
 .PHONY: all written rumur clean
 .SECONDARY:
@@ -38,6 +40,19 @@ $(MODEL_BUILD)/messages_victim.m: messages.m | $(MODEL_BUILD)
 	sed -e 's/^  SHARED_DIR_SET: 0;/  SHARED_DIR_SET: 1;/' $< > $@
 	grep -q '^  SHARED_DIR_SET: 1;' $@
 
+# Two port 1 loads of one name, an own read and a store are outstanding together, so port 1
+# has two ids and the miss queue three entries. Port 0 keeps one id, no request names B and
+# no configuration packet is sent, which keeps the run small.
+$(MODEL_BUILD)/messages_shared.m: messages.m | $(MODEL_BUILD)
+	sed -e 's/^  MQ_DEPTH: 2;/  MQ_DEPTH: 3;/' -e 's/^  PORT0_IDS: 2;/  PORT0_IDS: 1;/' \
+	    -e 's/^  PORT1_IDS: 1;/  PORT1_IDS: 2;/' -e 's/^  PACKETS: 1; /  PACKETS: 0; /' \
+	    -e 's/^  LINE_Q: 1; /  LINE_Q: 0; /' $< > $@
+	grep -q '^  MQ_DEPTH: 3;' $@
+	grep -q '^  PORT0_IDS: 1;' $@
+	grep -q '^  PORT1_IDS: 2;' $@
+	grep -q '^  PACKETS: 0; ' $@
+	grep -q '^  LINE_Q: 0; ' $@
+
 $(MODEL_BUILD)/pipeline.m: pipeline.m | $(MODEL_BUILD)
 	cp $< $@
 
@@ -54,6 +69,16 @@ $(MODEL_BUILD)/pipeline_flush.m: pipeline.m | $(MODEL_BUILD)
 	grep -q '^  FLUSHES: 1; ' $@
 	grep -q '^  STORES: 1;' $@
 	grep -q '^  REQUESTS: 2; ' $@
+
+# Five accesses, two of them stores. The loads use port 1 and half 0 only and no access
+# names B, which keeps the run small.
+$(MODEL_BUILD)/pipeline_shared.m: pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^  REQUESTS: 3; /  REQUESTS: 5; /' -e 's/^  LOAD_PORTS: 2; /  LOAD_PORTS: 1; /' \
+	    -e 's/^  LOAD_HALVES: 2; /  LOAD_HALVES: 1; /' -e 's/^  LINE_Q: 1; /  LINE_Q: 0; /' $< > $@
+	grep -q '^  REQUESTS: 5; ' $@
+	grep -q '^  LOAD_PORTS: 1; ' $@
+	grep -q '^  LOAD_HALVES: 1; ' $@
+	grep -q '^  LINE_Q: 0; ' $@
 
 # VERIFIERS
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | rumur

@@ -11,6 +11,7 @@ const
   PACKETS: 1;            -- configuration packets in one run
   RESETS: 0;
   SHARED_DIR_SET: 0;     -- 1 puts P and Q in one directory set of one way
+  LINE_Q: 1;             -- 0: no LSU request names B
 
   -- Rules that closed a counterexample; 0 checks the text from before the rule
   REMAP_AT_PACKET: 1;
@@ -18,6 +19,7 @@ const
   STALE_FOR_WAITERS: 1;
   NO_PACKET_IN_SYNC: 1;
   READY_AFTER_SYNC: 1;
+  SHARED_FILL: 1;        -- replay-only fill while another read of its name is outstanding
 
   -- Proposed rules, 0 checks the current text
   OWN_READ: 1;           -- a held load reads for itself instead of waiting for the echo
@@ -111,6 +113,9 @@ type
     acked: store_set_t;    -- stores acknowledged before the load was taken, on a line it can read
     issued: store_set_t;   -- stores taken before the load, kept for its own name only
     late: boolean;         -- B only: taken after the remapping packet was completed
+    earlier: array [id_t] of boolean;   -- A1 and A2: loads of its port and name taken before it
+    floor: store_set_t;    -- stores that a later-answered load taken before it returned
+    ceiling: store_set_t;  -- stores that every answered load taken after it returned
   end;
 
   store_rec_t: record
@@ -353,6 +358,26 @@ begin
     assert !(p = 0 & store[k].issued & store[k].name = n & !lsu[p][i].issued[k]) | !value.stores[k]
       "load saw a younger store of its own port and name";
   end;
+
+  -- load after load: loads of one port and name outstanding together, for the names of P
+  if n != B then
+    for k: store_t do
+      assert (!lsu[p][i].floor[k] | value.stores[k]) & (lsu[p][i].ceiling[k] | !value.stores[k])
+        "later load of a port and name returned older data than an earlier one";
+    end;
+    for j: id_t do
+      if j != i & j <= IdLimit(p) & lsu[p][j].busy & !lsu[p][j].store & lsu[p][j].name = n then
+        for k: store_t do
+          if lsu[p][i].earlier[j] then
+            lsu[p][j].ceiling[k] := lsu[p][j].ceiling[k] & value.stores[k];
+          else
+            lsu[p][j].floor[k] := lsu[p][j].floor[k] | value.stores[k];
+          end;
+        end;
+        lsu[p][j].earlier[i] := false;
+      end;
+    end;
+  end;
   ClearLsu(p, i);
 end;
 
@@ -512,12 +537,17 @@ end;
 procedure TakeFill(e: entry_t; value: value_t);
 var w: way_t;
 var d: dir_set_t;
+var shared: boolean;
 begin
   assert entry[e].kind = Read & entry[e].sent "fill for an entry that awaits none";
   if STALE_FOR_WAITERS = 0 & entry[e].stale then
     Wake(e, false, 0);
     return;
   end;
+
+  -- Another read of the name can be performed after a store that this fill predates.
+  shared := SHARED_FILL = 1
+            & exists k: entry_t do k != e & entry[k].kind = Read & entry[k].name = entry[e].name end;
 
   -- victim from the flops, before the directory compare
   if !slot[0].valid then
@@ -544,7 +574,7 @@ begin
   slot[w].valid := true;
   slot[w].name := entry[e].name;
   slot[w].value := value;
-  slot[w].stale := entry[e].stale;
+  slot[w].stale := entry[e].stale | shared;
   directory[d].valid := true;
   directory[d].line := value.line;
   directory[d].way := w;
@@ -659,6 +689,7 @@ ruleset p: port_t; i: id_t; n: name_t; is_store: boolean do
     i <= IdLimit(p) & !lsu[p][i].busy & FreeEntries() > 0
     & (READY_AFTER_SYNC = 0 | sync_state = Running)
     & (!is_store | (p = 0 & stores_issued < STORES))
+    & (LINE_Q = 1 | n != B)
   ==>
   var k: store_t;
   begin
@@ -685,6 +716,15 @@ ruleset p: port_t; i: id_t; n: name_t; is_store: boolean do
       end;
       if n = B then
         lsu[p][i].late := remapped;
+      else
+        for j: id_t do
+          lsu[p][i].earlier[j] := j != i & j <= IdLimit(p) & lsu[p][j].busy & !lsu[p][j].store
+                                  & lsu[p][j].name = n;
+        end;
+        for k: store_t do
+          lsu[p][i].floor[k] := false;
+          lsu[p][i].ceiling[k] := true;
+        end;
       end;
       Load(p, i, false, 0);
     end;

@@ -8,11 +8,16 @@ const
   REQUESTS: 3;           -- LSU accesses in one run, replays not counted
   STORES: 2;
   FLUSHES: 0;            -- flush packets in one run
+  LOAD_PORTS: 2;         -- 1: loads use port 1 only
+  LOAD_HALVES: 2;        -- 1: loads use half 0 only
+  LINE_Q: 1;             -- 0: no access names B
 
   -- Rules that closed a counterexample; 0 checks the text from before the rule
   PIN_FROM_DIRECTORY: 1;
   VALID_AT_COMPARE: 1;
   WOKEN_UNTIL_COMPARE: 1;
+  LOST_IN_TAG_READ: 1;   -- a record lost at the end of the tag read no longer holds loads back
+  SHARED_FILL: 1;        -- replay-only fill while another read of its name is outstanding
 
   -- Proposed rules, 0 checks the current text
   OWN_READ: 1;           -- a held load reads for itself instead of waiting for the echo
@@ -32,6 +37,7 @@ type
   store_t: 1..STORES;
   store_count_t: 0..STORES;
   request_count_t: 0..REQUESTS;
+  load_number_t: 1..REQUESTS;
   packet_choice_t: 0..MQ_DEPTH+1;        -- an entry to answer, none, or a flush
 
   -- A1 and A2 name line P in sets 0 and 1, B names line Q in set 0
@@ -65,6 +71,8 @@ type
     expected: value_t;
     data: value_t;
     before: store_count_t; -- stores taken before the load
+    number: load_number_t; -- load: its place among the run's accesses
+    kept: array [entry_t] of boolean;   -- store records as the tag read saw them
   end;
 
   entry_kind_t: enum {Free, Read, Merged, WaitEcho, Store, Woken, Echoed, Replaying};
@@ -83,6 +91,7 @@ type
     own: boolean;          -- read of a held load, which no load merges into
     fill: line_value_t;    -- L2 data for a line read
     before: store_count_t;
+    number: load_number_t;
   end;
 
   dir_entry_t: record
@@ -99,6 +108,7 @@ type
     line: line_t;
     name: name_t;
     stale: boolean;
+    shared: boolean;       -- another read of the name is outstanding in the write cycle
     value: line_value_t;
     dir: array [dir_way_t] of dir_entry_t;   -- directory read in the first cycle
   end;
@@ -128,6 +138,16 @@ type
   end;
 
   router_kind_t: enum {Idle, NewLoad, NewStore, Grant};
+
+  -- an outstanding load and the bounds that loads of its port, name and half answered so far set
+  load_rec_t: record
+    live: boolean;
+    port: port_t;
+    name: name_t;
+    half: half_t;
+    floor: store_set_t;    -- returned by a load taken before it
+    ceiling: store_set_t;  -- returned by every load taken after it
+  end;
 
 -- STATE
 
@@ -174,6 +194,7 @@ var
   store_half: array [store_t] of half_t;
   outstanding: request_count_t;
   flushes_left: 0..FLUSHES;
+  load: array [load_number_t] of load_rec_t;
 
 -- HELPERS
 
@@ -241,6 +262,13 @@ begin
     (entry[e].kind = Woken | (WOKEN_UNTIL_COMPARE = 1 & entry[e].kind = Replaying))
     & entry[e].pin & SameDirSet(LineOf(entry[e].name), l)
   end;
+end;
+
+-- A store's record as a lookup sees it, with the records its tag read saw when the
+-- rule is off.
+function Recorded(r: entry_rec_t; a: access_t; j: entry_t): boolean;
+begin
+  return r.updated | (LOST_IN_TAG_READ = 0 & a.kept[j]);
 end;
 
 function Replayable(r: entry_rec_t; p: port_t): boolean;
@@ -321,6 +349,30 @@ begin
   outstanding := outstanding - 1;
 end;
 
+procedure AnswerLoad(a: access_t);
+var n: load_number_t;
+begin
+  n := a.number;
+  assert load[n].live "load answered twice";
+  for k: store_t do
+    assert (!load[n].floor[k] | a.data.stores[k]) & (load[n].ceiling[k] | !a.data.stores[k])
+      "later load of a port and name returned older data than an earlier one";
+  end;
+  for m: load_number_t do
+    if m != n & load[m].live & load[m].port = a.port & load[m].name = a.name & load[m].half = a.half then
+      for k: store_t do
+        if m < n then
+          load[m].ceiling[k] := load[m].ceiling[k] & a.data.stores[k];
+        else
+          load[m].floor[k] := load[m].floor[k] | a.data.stores[k];
+        end;
+      end;
+    end;
+  end;
+  undefine load[n];
+  load[n].live := false;
+end;
+
 -- START
 
 startstate "reset"
@@ -389,6 +441,10 @@ begin
   undefine store_half;
   outstanding := 0;
   flushes_left := FLUSHES;
+  for n: load_number_t do
+    undefine load[n];
+    load[n].live := false;
+  end;
 end;
 
 -- CLOCK
@@ -400,6 +456,8 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
     (kind != Idle | (port = 0 & name = A1 & half = 0))
     & (kind != Grant | (name = A1 & half = 0))
     & (kind != NewStore | (port = 0 & half = 0))
+    & (kind != NewLoad | ((LOAD_PORTS = 2 | port = 1) & (LOAD_HALVES = 2 | half = 0)))
+    & (kind != NewLoad & kind != NewStore | LINE_Q = 1 | name != B)
 
     -- router: registered ready and want, no access two cycles after a store, replay spacing
     & (kind = Idle | stage[1].kind != StoreAccess)
@@ -517,6 +575,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
                  | a.data.stores[j]
             "port 0 load missed an older store of its own name and half";
         end;
+        AnswerLoad(a);
         Respond();
       end;
     elsif a.kind = AckAccess then
@@ -566,7 +625,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
       blocked := false;
       if a.kind != StoreAccess & !a.pinned then
         for j: entry_t do
-          if old_entry[j].kind = Store & old_entry[j].name = a.name & !old_entry[j].updated
+          if old_entry[j].kind = Store & old_entry[j].name = a.name & !Recorded(old_entry[j], a, j)
              & old_entry[j].store <= a.before then
             blocked := true;
             k := j;
@@ -594,7 +653,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
 
       if a.kind = StoreAccess then
         older_missed := exists j: entry_t do
-          old_entry[j].kind = Store & old_entry[j].name = a.name & !old_entry[j].updated
+          old_entry[j].kind = Store & old_entry[j].name = a.name & !Recorded(old_entry[j], a, j)
         end;
         a.update := a.hit & !old_pinned[s][a.way] & !older_missed
                     & !(pending.active & pending.set = s & pending.way = a.way);
@@ -621,6 +680,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
         entry[e].name := a.name;
         entry[e].half := a.half;
         entry[e].before := a.before;
+        entry[e].number := a.number;
         entry[e].pin := false;
         if blocked & OWN_READ = 0 then
           entry[e].kind := WaitEcho;
@@ -652,6 +712,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
         end;
       end;
     end;
+    undefine a.kept;
     next[2] := a;
 
     -- STAGE 0: TAG AND VALID READ
@@ -665,6 +726,11 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
                           & (OWN_SLOT = 0 | !a.pinned | a.own_way = v);
         if a.candidate[v] & a.kind != StoreAccess then
           a.expected := content[s][v][a.half];
+        end;
+      end;
+      if LOST_IN_TAG_READ = 0 then
+        for j: entry_t do
+          a.kept[j] := old_entry[j].kind = Store & old_entry[j].updated;
         end;
       end;
     end;
@@ -727,7 +793,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
       tag[s][w] := fill2.name;
       data[s][w][1] := fill2.value[1];
       valid[s][w] := true;
-      hidden[s][w] := fill2.stale;
+      hidden[s][w] := fill2.stale | fill2.shared;
       reserved[s][w] := false;
       content[s][w] := fill2.value;
       lru[s] := 1 - w;
@@ -760,6 +826,13 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
           d := v;
         end;
       end;
+
+      -- shared fill, counting the read that the compare stage allocated in the start cycle
+      fill1.shared := SHARED_FILL = 1
+                      & exists j: entry_t do
+                          j != fill1.entry & old_entry[j].kind = Read & old_entry[j].name = fill1.name
+                        end;
+
       if aliased then
         assert !old_pinned[fill1.dir[d].set][fill1.dir[d].way] "fill removed a pinned alias";
         new_pending.active := true;
@@ -912,6 +985,15 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
       a.before := stores_issued;
       requests := requests + 1;
       outstanding := outstanding + 1;
+      a.number := requests;
+      load[requests].live := true;
+      load[requests].port := port;
+      load[requests].name := name;
+      load[requests].half := half;
+      for k: store_t do
+        load[requests].floor[k] := false;
+        load[requests].ceiling[k] := true;
+      end;
     case NewStore:
       a.kind := StoreAccess;
       a.port := 0;
@@ -949,6 +1031,7 @@ ruleset kind: router_kind_t; port: port_t; name: name_t; half: half_t;
           a.own_way := old_entry[k].way;
         end;
         a.before := old_entry[k].before;
+        a.number := old_entry[k].number;
         entry[k].kind := Replaying;
       end;
     end;
