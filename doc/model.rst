@@ -7,13 +7,12 @@ findings changed the specification and the RTL. The message model follows
 the packets between the LSU, the cache and the L2, one packet at a time.
 The pipeline model follows one bank cycle by cycle with all its tables.
 Both now model the pinned slots, stale fills that serve only their own
-loads, level waits, replays that need no ``req_ready``, the L2 obligations
-on translations and syncs, and the hit and pin timing of Bank pipeline
-(section Rules). Two later rules of that section are not in the models:
-a store record lost at the end of a lookup's cycle 2 counts as lost for
-that lookup, and a fill installs for its own loads only while another
-read of its VA line is outstanding (shared fills). The testbench's
-directed cases check them.
+loads, shared fills, level waits, replays that need no ``req_ready``, the
+L2 obligations on translations and syncs, and the hit and pin timing of
+Bank pipeline (section Rules). The pipeline model also holds the rule
+that a lookup counts a store record lost at the end of its cycle 2 as
+lost, but no configuration reaches the race that the rule closes, so the
+testbench's directed cases remain its only check (see Results).
 
 ``make model`` generates each verifier with rumur (Debian package
 ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on two threads
@@ -49,6 +48,11 @@ or of ASID 1), and applies the remap to every request it receives after
 it has sent the invalidate. Stores write bytes of their own, so a load
 value is the line and the set of stores it contains.
 
+The three names are three VA lines and no page is global, so a fill is
+shared when another line read of its own name is outstanding, own and
+stale reads included. Its slot then serves only its woken loads and is
+invalidated after the last of them has replayed, as for a stale fill.
+
 ====================  ==============================================================
 configuration         differences
 ====================  ==============================================================
@@ -58,6 +62,10 @@ configuration         differences
                       progress as well
 ``messages_victim``   P and Q share one directory way, so every fill of one takes
                       the other as directory victim
+``messages_shared``   three miss-queue entries, one port 0 id and two port 1 ids,
+                      no configuration packet and no request to B, so that two
+                      port 1 loads of one name, an own read and a store can be
+                      outstanding together
 ====================  ==============================================================
 
 ==========================  ================================================
@@ -75,6 +83,9 @@ data                        a load returns its own name's line; it contains
                             of the old translation; a store is merged only
                             into a copy of the line it is performed on,
                             unless the remap reached its name in flight
+load after load             of two loads of one port and one name of P that
+                            are outstanding together, the later returns
+                            every store that the earlier returns
 order                       stores reach the L2 in order per line; a store
                             taken before an invalidate was sent reaches the
                             L2 before its acknowledgement; the L2 receives
@@ -105,10 +116,20 @@ The model keeps the request register and the three stages behind it,
 the two later cycles of a fill, the two cycles of an echo after its
 directory read, the pending invalidation of a directory compare, the fill
 buffer, the merge register, slot valid, the replay-only marks of stale
-fills, tags, back pointers, directory valid and contents, way
+and shared fills, tags, back pointers, directory valid and contents, way
 reservations and the data macros by half line. Every cycle the decisions
 read the flops and macros as they are in that cycle, and the writes take
 effect at the next edge.
+
+A lookup searches the miss queue in its compare cycle, on the entries as
+they stand there. For a store's record this equals a search in cycle 2
+that counts the records lost at the end of cycle 2 as lost, as the rules
+require. With LOST_IN_TAG_READ at 0 the model also counts the records
+that the lookup's tag read saw, which is the earlier text. A fill is
+shared when, in its directory compare cycle, another line read of its
+name is outstanding. That cycle sees the read that the compare stage
+allocated in the fill's start cycle, and the fill's tag write then marks
+the slot for replays only.
 
 The router follows Bank partition ports (section Request and response
 timing). It uses registered copies of ``req_ready`` and
@@ -142,6 +163,8 @@ configuration         differences
                       line takes the other as directory victim
 ``pipeline_flush``    one flush at any point, which marks the outstanding reads
                       stale; two accesses, at most one store
+``pipeline_shared``   five accesses, at most two stores; loads on port 1 and half 0
+                      only, and no access to B
 ====================  ==============================================================
 
 ================================  ==========================================
@@ -158,6 +181,10 @@ no lost store bytes               a load returns what its slot holds; the
                                   reserved way; no load contains a store
                                   taken after it, and a port 0 load contains
                                   every older store of its name and half
+load after load                   of two loads of one port, name and half
+                                  that are outstanding together, the later
+                                  returns every store that the earlier
+                                  returns
 macro slots                       tag, data and directory macros are used at
                                   most once per cycle
 answered in its slot              a hit answers four cycles after the request
@@ -173,7 +200,11 @@ Left out: invalidate-by-ASID walks, reset and sync, stores to half 1,
 byte masks, the port-side response FIFOs, and progress. Rumur's liveness
 pass does not end within five minutes at this size, so progress rests on
 the message model and on the slot checks above. A flush with three
-accesses also ran past the limit, so ``pipeline_flush`` takes two.
+accesses also ran past the limit, so ``pipeline_flush`` takes two. The
+counterexample of shared fills takes five accesses (a store and a load
+of one name that make an own read, a store through the alias, then two
+loads of the first name on one port), so ``pipeline_shared`` narrows the
+loads instead of adding accesses to every configuration.
 
 Results
 -------
@@ -183,20 +214,24 @@ Runs on two threads of the project machine, with every rule below on.
 =====================  ==========  ==========  ======
 model                  states      rules       time
 =====================  ==========  ==========  ======
-messages               7,598,117   19,498,729  220 s
-messages_reset         4,654,728   14,883,146  117 s
-messages_victim        5,679,141   13,789,277  163 s
-pipeline               2,490,844    9,457,360  213 s
-pipeline_victim        1,887,428    7,475,736  161 s
-pipeline_flush           248,460      910,608   20 s
+messages               7,761,521   19,910,096  226 s
+messages_reset         4,835,744   15,442,743  123 s
+messages_victim        5,756,641   13,992,008  170 s
+messages_shared          218,705      540,550    6 s
+pipeline               2,677,628   10,030,078  228 s
+pipeline_victim        2,018,100    7,900,558  174 s
+pipeline_flush           251,516      919,664   19 s
+pipeline_shared        1,647,006    6,573,924  141 s
 =====================  ==========  ==========  ======
 
-All properties hold. The message model with two stores is the nearest to
-the limit, and most of its time goes to the liveness pass. The first
-version of the models counted 5,453,836, 3,165,575 and 1,194,968 states
-for the message, reset and pipeline runs. The message model grew with the
-second directory set and the replay-only slots, and the pipeline model
-with back-to-back fills.
+All properties hold. The message model with two stores and the pipeline
+model are the nearest to the limit, and most of the message model's time
+goes to the liveness pass. The first version of the models counted
+5,453,836, 3,165,575 and 1,194,968 states for the message, reset and
+pipeline runs. The message model grew with the second directory set and
+the replay-only slots, and the pipeline model with back-to-back fills.
+Before the shared fills and the load-after-load property the message and
+pipeline runs counted 7,598,117 and 2,490,844 states.
 
 ``make -C model written`` turns each rule off in turn and checks that its
 counterexample comes back. Every run ends in a counterexample:
@@ -219,7 +254,37 @@ pipeline WOKEN_UNTIL_COMPARE          load saw a store taken after it
 pipeline OWN_READ                     load saw a store taken after it
 pipeline ECHO_WITH_INVALIDATE         port 0 load missed an older store of its own name
                                       and half
+messages_shared SHARED_FILL           later load of a port and name returned older data
+                                      than an earlier one
+pipeline_shared SHARED_FILL           later load of a port and name returned older data
+                                      than an earlier one
 ====================================  =====================================================
+
+LOST_IN_TAG_READ is not in the list. Set to 0, it gives no
+counterexample in any pipeline configuration, and every run ends within
+the limit:
+
+=====================  ==========  ==========  ======
+model                  states      rules       time
+=====================  ==========  ==========  ======
+pipeline               2,677,628   10,030,078  220 s
+pipeline_victim        2,018,100    7,900,558  167 s
+pipeline_flush           251,516      919,664   20 s
+pipeline_shared        1,649,898    6,584,744  133 s
+=====================  ==========  ==========  ======
+
+The rule is therefore in the pipeline model but not shown by it. The race
+needs a load that misses the lost copy to merge into a plain read of its
+name that the L2 performed before the store, so a plain read of a name
+must be outstanding while a copy of that name is visible. An invariant
+that no such pair exists was run once outside the models. It held in
+``pipeline`` (2,677,628 states, 229 s) and ``pipeline_shared``
+(1,647,006 states, 142 s), and failed in ``pipeline_shared`` with
+SHARED_FILL at 0 after 18,693 states. With shared fills the race is thus
+out of reach in those two configurations. The models do not keep the
+invariant, since it would end the SHARED_FILL run ahead of the
+load-after-load check. The directed testbench case for the race takes six
+accesses, three of them stores, which no configuration here allows.
 
 Decisions
 ---------
@@ -250,10 +315,10 @@ follows.
 - A replay keeps its entry until it has compared, and a replay that
   misses reuses that entry. A store acknowledgement uses no macro and
   frees its entry when granted.
-- After the last replay of a stale fill's loads, the message model
-  invalidates the slot, as Interface of the L1 data cache says, and the
-  pipeline model keeps it hidden until it is refilled or invalidated, as
-  Bank pipeline says. No lookup can tell the two apart.
+- After the last replay of a stale or shared fill's loads, the message
+  model invalidates the slot, as Interface of the L1 data cache says, and
+  the pipeline model keeps it hidden until it is refilled or invalidated,
+  as Bank pipeline says. No lookup can tell the two apart.
 - A store write-back into a slot that was invalidated meanwhile is
   dropped. It cannot hit a reserved way, which the model checks.
 
@@ -262,8 +327,10 @@ Counterexamples
 
 Each finding below was reproduced from its trace. The first eight were
 found by the first version of the models and are closed by the current
-specification. The last three were found by this version and are closed
-by proposed rules, which the models keep on. The testbench cases use X
+specification. The next three were found by this version and are closed
+by proposed rules, which the models keep on. The last is closed by the
+shared-fill rule of the current specification and was reproduced in both
+models with that rule off. The testbench cases use X
 and Y for two virtual names of one physical line in one bank (VA[14:12]
 differing) and Z for a name whose page belongs to ASID 1.
 
@@ -292,6 +359,12 @@ OWN_SLOT              messages           proposed: a load woken by a fill compar
                                          only its recorded slot
 ECHO_WITH_INVALIDATE  pipeline           proposed: an echo answers its store when its
                                          invalidation lands
+SHARED_FILL           messages_shared,   a fill installs its slot for replays only
+                      pipeline_shared    while another line read of its VA line is
+                                         outstanding
+LOST_IN_TAG_READ      pipeline           a lookup counts a store record lost at the
+                                         end of its cycle 2 as lost (no counterexample,
+                                         see Results)
 ====================  =================  =============================================
 
 **Invalidate acknowledged behind a newer read** (REMAP_AT_PACKET). An
@@ -451,3 +524,22 @@ the old copy without the store's bytes.
   woken load has not replayed. Issue a port 0 load of X in each cycle
   from the echo's transfer to eight cycles after, one run per cycle.
   Expected: every such load returns the store's bytes.
+
+**Later load hits an older fill's copy** (SHARED_FILL). A port 0 store
+to X misses, and a port 1 load of X, held by it, sends a read of its own.
+A store through the alias Y follows. Once the first store has its echo, a
+second port 1 load of X sends a plain read, since no load merges into an
+own read. The L2 performs the own read, the store to Y and the plain read
+in that order. The own read's fill installs X while the plain read is
+outstanding, and a third port 1 load of X, taken after the second, hits
+that copy without the bytes of the store to Y. The second load returns
+them from the plain read's fill, and the echo of the store to Y removes
+the copy. With the rule the own read's fill serves only the held load,
+and the third load merges into the plain read.
+
+- Testbench: on port 0 a store to X that misses, a port 1 load of X, and
+  a full store to Y. After the first echo, a port 1 load of X. The L2
+  model answers the own read and holds the store to Y and the plain read.
+  Issue another port 1 load of X 3 to 10 cycles after the fill's beat 0,
+  one run per cycle. Expected: no load returns older data than the port 1
+  load of X taken before it.
