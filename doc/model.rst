@@ -534,11 +534,11 @@ in that order. The own read's fill installs X while the plain read is
 outstanding, and a third port 1 load of X, taken after the second, hits
 that copy without the bytes of the store to Y. The second load returns
 them from the plain read's fill, and the echo of the store to Y removes
-the copy. With the rule the own read's fill serves only the held load,
-and the third load merges into the plain read.
+the copy. With the rule the own read's fill serves only the held load, so
+the third load cannot hit it.
 
-- Testbench: on port 0 a store to X that misses, a port 1 load of X, and
-  a full store to Y. After the first echo, a port 1 load of X. The L2
+- Testbench: a port 0 store to X that misses, a port 1 load of X and a
+  full port 0 store to Y. After the first echo, a port 1 load of X. The L2
   model answers the own read and holds the store to Y and the plain read.
   Issue another port 1 load of X 3 to 10 cycles after the fill's beat 0,
   one run per cycle. Expected: no load returns older data than the port 1
