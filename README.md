@@ -207,8 +207,12 @@ Weaknesses found and listed:
   meets timing by over 2 ns and the bank's budget allows for it.
 - Random traffic in the bench does not reach either load-ordering defect
   (none of the five bench seeds nor seeds 6 to 45 did on the old RTL);
-  only the directed cases cover them. The two new pipeline rules are not
-  in the Murphi models (`doc/model.rst`).
+  only the directed cases cover them. In the Murphi models the shared-fill
+  rule is shown (with it off, both models find the older-data
+  counterexample), but the rule on a store record lost in a lookup's
+  cycle 2, though modelled, is never exercised: no configuration within
+  the five-minute limit reaches that race, so the directed case is its
+  only check (`doc/model.rst`, Results).
 - Five mutants of the bank's draw and six of the top's survive, none
   visible at a port of `l1d` under legal stimulus by the argument and
   probe counts recorded for each (`runs/bank_route.rst`,
@@ -258,7 +262,9 @@ Changes since release 1.1:
   (`d81b545`), and `make signoff` runs the bank's sign-off before the
   top's;
 - the interface, bank port and pipeline notes corrected where they were
-  false or silent (`1dda3ce`).
+  false or silent (`1dda3ce`);
+- the Murphi models with shared fills, a load-after-load property and two
+  configurations of their own (`6752c74`).
 
 Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
