@@ -283,7 +283,7 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `1726dfa` in 8 min 24 s.
+a clean clone of `11cb7dc` in 8 min 29 s.
 
 ## Release 1.0
 
