@@ -386,6 +386,7 @@ module l1d_bank
     .packet_dir_set     (packet_pa[SET_W-1:0]),
     .fill_line          (fill_line),
     .fill_asid          (fill_asid),
+    .fill_global        (packet_global),
     .fill_stale         (fill_stale),
     .fill_shared        (fill_shared),
     .echo_dir           (echo_dir),

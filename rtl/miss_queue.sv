@@ -51,6 +51,7 @@ module miss_queue
   input  logic [SET_W-1:0]         packet_dir_set,
   output logic [VA_LINE_W-1:0]     fill_line,
   output logic [ASID_W-1:0]        fill_asid,
+  input  logic                     fill_global,
   output logic                     fill_stale,
   output logic                     fill_shared,
   input  logic                     echo_dir,
@@ -560,10 +561,12 @@ module miss_queue
   assign fill_stale = stale[packet_index];
 
   // READS OF THE FILLED LINE
-  // Another read of the same VA line, under any ASID since a global line
-  // hits under every one, may be performed after a store that this fill
-  // predates, and a load waiting for it must not be overtaken by a later
-  // one that hits this fill's copy. Such a fill installs for its own woken
+  // Another read of the same VA line may be performed after a store that
+  // this fill predates, and a load waiting for it must not be overtaken by
+  // a later one that hits this fill's copy. A non-global copy hits only
+  // under the fill's ASID, and a load waits only for a read of its own
+  // name, so only reads under the fill's ASID count, or reads under any
+  // ASID when the fill is global. Such a fill installs for its own woken
   // loads only. Reads can allocate until the compare in the fill's start
   // cycle, so the check is made in its write cycle.
   logic [MQ_DEPTH-1:0] line_reads;
@@ -571,10 +574,11 @@ module miss_queue
 
   for (genvar entry = 0; entry < MQ_DEPTH; entry++) begin : g_line_read
     assign line_reads[entry] = valid[entry] & sends[entry] & !is_store[entry] & !answered_now[entry] &
-                               (line[entry] == fill_line);
+                               (line[entry] == fill_line) & (fill_global | (asid[entry] == fill_asid));
   end
 
-  assign line_read_allocating = alloc_read & ({compare_tag, compare_set} == fill_line);
+  assign line_read_allocating = alloc_read & ({compare_tag, compare_set} == fill_line) &
+                                (fill_global | (compare_asid == fill_asid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
