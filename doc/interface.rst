@@ -164,7 +164,8 @@ A fill always installs its line, in the set and way that its bank chose
 when its first beat arrived. A fill of a read that was outstanding when a
 configuration packet arrived installs its line for its waiting loads only
 (see below), and so does a fill while its bank has another line read of
-the same VA line outstanding, under any ASID. The reverse directory
+the same VA line outstanding under the fill's ASID, or under any ASID for
+a global line. The reverse directory
 keeps each physical line in at most one slot of the cache. A fill whose
 physical line is already cached under another name first invalidates that
 copy. Where the directory set of the line is full, a directory victim is

@@ -160,9 +160,12 @@ Rules
   A load never merges into a stale read.
 - Shared fills. A fill installs its slot for replays only, as a stale
   fill does, when the bank has another line read of the same VA line
-  outstanding, under any ASID. The other read can be performed after a
-  store that the fill predates, and a later load that hit the fill's copy
-  would return older data than a load waiting for that read. The check
+  outstanding under the fill's ASID, or under any ASID for a global line.
+  The other read can be performed after a store that the fill predates,
+  and a later load that hit the fill's copy would return older data than
+  a load waiting for that read. A read under another ASID needs no such
+  fill, since a non-global copy hits only under its own ASID and a load
+  waits only for a read of its own name. The check
   is made in the fill's write cycle, so it counts the read that the
   compare stage allocates in the fill's start cycle; no other read can
   allocate before the line is visible, because the fill starts with the

@@ -393,14 +393,18 @@ RTL freeze
 
 The RTL was frozen at commit ``1d9f591`` with ``MQ_DEPTH`` at 8. From
 then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Two changes have been made since. Commit
+test, named in its commit. Three changes have been made since. Commit
 ``d2cbdb7`` lowers the miss queue's free-entry threshold to ``ROOM_MIN``
 = 4 (Bank pipeline), since two surviving bank mutants showed that entry 7
 of every bank was never allocated. Commit ``e6f6ff7`` mends two
 load-ordering defects that directed testbench cases showed (Bank
 pipeline, Rules): a store record lost at the end of a lookup's cycle 2
 now counts as lost for that lookup, and a fill installs for its own
-loads only while another read of its VA line is outstanding.
+loads only while another read of its VA line is outstanding. Commit
+``9ed24e1`` narrows that condition to reads under the fill's ASID, or
+under any ASID for a global line, since a directed case showed that two
+address spaces using one VA line hid each other's fills and lost their
+hits on it.
 
 The outlines at freeze are these. The bank's die follows from 52%
 starting utilization of its standard cells after scan swap (5,708 um2)
