@@ -5,8 +5,9 @@ module l1d_tb;
   import l2_model::*;
   import lsu_agent::*;
 
-  localparam int RESET_MIN = 4;   // shortest reset that the cache accepts
-  localparam int MQ_DEPTH  = 8;   // miss-queue entries per bank
+  localparam int RESET_MIN  = 4;   // shortest reset that the cache accepts
+  localparam int MQ_DEPTH   = 8;   // miss-queue entries per bank
+  localparam int HIT_CYCLES = 7;   // request to response of a hit, nothing contending
 
   // CLOCK AND RESET
   real  period_ns;
@@ -1538,6 +1539,121 @@ module l1d_tb;
                set_up[0], set_up[1], older_data[0], older_data[1]);
       if (set_up[0] == 0) sb.error("load after load, alias store: no case set up");
       if (set_up[1] == 0) sb.error("load after load, global page: no case set up");
+    end
+
+    // Homonym fills. VA line V is mapped under ASIDs A and B on non-global
+    // pages, to two physical lines of one set. Load LA of (A, V) and load LB
+    // of (B, V) miss on opposite ports, in both orders, and A's fill arrives
+    // while B's read is held at the L2. A read of another name must not keep
+    // A's fill from installing for every lookup, so a later port 0 load of
+    // A's other half must hit in HIT_CYCLES with no line read. It is taken 5
+    // to 13 cycles after A's beat 0 (5 is the first offset whose tag read the
+    // fill latency rule covers), after both fills, or after an invalidate of
+    // B that follows them.
+    begin
+      string what;
+      int    set_up;
+      int    missed;
+      what   = "homonym fills";
+      set_up = 0;
+      missed = 0;
+      for (int c = 0; c < 26; c++) begin
+        string           variant;
+        mapping          page_a;
+        mapping          page_b;
+        logic [47:0]     va;
+        longint unsigned line_a;
+        longint unsigned line_b;
+        lsu_op           load_a;
+        lsu_op           load_b;
+        lsu_op           later;
+        l2_request       read_a;
+        l2_request       read_b;
+        cfg_packet       packet;
+        longint          release_cycle;
+        int              port_a;
+        int              offset;
+        int              reads_before;
+        int              reads_later;
+        int              later_reads;
+        bit              ready;
+        bit              hit;
+        port_a  = c % 2;
+        offset  = 5 + c / 2;
+        variant = c < 18 ? $sformatf("taken %0d cycles after A's beat 0", offset) :
+                  c < 22 ? "taken after both fills" : "taken after an invalidate of B";
+        flush_cache(what);
+        page_a = new_page(asid_a, c % 8);
+        page_b = new_homonym(page_a, asid_b);
+        va     = va_of(page_a, c % 4, (c + 3) % 8, 0);
+        line_a = line_of(page_a, va);
+        line_b = line_of(page_b, va);
+        l2.hold_line(line_a);
+        l2.hold_line(line_b);
+
+        // LA and LB miss
+        reads_before = sb.l2_reads;
+        load_a = lsu[port_a].push(new_load(port_a, asid_a, va, "load of V under A"));
+        wait_reads(reads_before + 1, what);
+        read_a = l2.taken[l2.taken.size() - 1];
+        load_b = lsu[1 - port_a].push(new_load(1 - port_a, asid_b, va, "load of V under B"));
+        wait_reads(reads_before + 2, what);
+        read_b = l2.taken[l2.taken.size() - 1];
+        cycles(6);
+
+        // A's fill, B's read held
+        // Beat 0 goes out in the cycle after release_cycle.
+        release_cycle = cycle + 4;
+        l2.release_line_at(line_a, release_cycle);
+        l2.release_line(line_a);
+        packet = null;
+        if (c < 18) begin
+          while (cycle < release_cycle + offset) cycles(1);
+        end else begin
+          cycles(16);
+          l2.release_line(line_b);
+          wait_done(load_a, what);
+          wait_done(load_b, what);
+          cycles(2 + 4 * ((c / 2) % 2));
+          if (c >= 22) begin
+            packet = l2.send_invalidate(asid_b);
+            for (int n = 0; packet.t_done < 0; n++) begin
+              if (n > 2000) begin
+                sb.error($sformatf("%s: invalidate of B not acknowledged", what));
+                finish_test();
+              end
+              cycles(1);
+            end
+          end
+        end
+
+        // later load of A's other half
+        reads_later = sb.l2_reads;
+        later = lsu[0].push(new_load(0, asid_a, {va[47:7], 1'b1, 6'b0}, "later load of V under A"));
+        wait_done(later, what);
+        later_reads = sb.l2_reads - reads_later;
+        hit = later.t_done - later.t_accept == HIT_CYCLES && later_reads == 0;
+        l2.release_line(line_b);
+        wait_done(load_a, what);
+        wait_done(load_b, what);
+        drain(what);
+
+        ready = read_a.asid == asid_a && read_b.asid == asid_b && reads_later == reads_before + 2 &&
+                read_a.t_answer >= 0 && read_b.t_taken < read_a.t_answer && read_b.t_answer > read_a.t_answer + 1;
+        if (c < 18) ready &= later.t_accept == read_a.t_answer + offset && later.t_accept < read_b.t_answer;
+        else ready &= later.t_accept > load_a.t_done && later.t_accept > load_b.t_done;
+        if (packet != null) ready &= packet.t_done >= 0 && !packet.completed_by_sync && packet.t_done < later.t_accept;
+        if (!ready) continue;
+        set_up++;
+        if (!hit) begin
+          missed++;
+          sb.error($sformatf("%s: port 0 load of V under A %s (taken %0d) answered after %0d cycles with %0d line reads (A's beat 0 %0d, LA on port %0d answered %0d, B's beat 0 %0d)",
+                             what, variant, later.t_accept, later.t_done - later.t_accept, later_reads,
+                             read_a.t_answer, port_a, load_a.t_done, read_b.t_answer));
+        end
+      end
+      $display("hazards: homonym fills, %0d of 26 cases set up, %0d later loads missed", set_up, missed);
+      if (set_up == 0) sb.error("homonym fills: no case set up");
     end
 
     // A port 0 store of the complement of a line's half, full mask, is taken
