@@ -348,3 +348,70 @@ The worst hold path at FF is a scan link inside the miss queue
 PASS l1d_bank, 28 checks (``runs/signoff_l1d_bank.txt``). The mutant
 draw's survivors are the five of the section above, two renumbered by
 the new lines (108 is now 107, 109 is now 108).
+
+Run bank-route-5: shared fills under the fill's ASID
+----------------------------------------------------
+
+The shared-fill rule of bank-route-4 counted every outstanding line read
+of the fill's VA line, under any ASID. Two address spaces that map one VA
+line on non-global pages (two names of two physical lines in one set)
+then hid each other's fills: the fill installed for its own woken loads
+only and was invalidated after their replays, so a later load of the
+name missed and read the line again where it had to hit within the fill
+latency. A non-global copy hits only under its own ASID and a load waits
+only for a read of its own name, so the miss queue now counts only
+reads under the fill's ASID, or under any ASID when the fill is global
+(commit ``9ed24e1``; Bank pipeline, Shared fills).
+
+A directed case in ``test_hazards`` (written from the interface) drives
+loads of (A, V) and (B, V) on opposite ports in both orders, releases
+A's fill while B's read is held at the L2, and takes a port 0 load of
+A's other half 5 to 13 cycles after A's beat 0, after both fills, or
+after an acknowledged invalidate of ASID B. Each must hit in 7 cycles
+with no line read::
+
+  old RTL:  hazards: homonym fills, 26 of 26 cases set up, 26 later loads missed
+  mended:   hazards: homonym fills, 26 of 26 cases set up, 0 later loads missed
+
+On the old RTL every such load sent a line read and was answered 21 to
+27 cycles after it was taken. The other hazards cases give the same
+lines on both RTLs, and the global-page load-after-load cases, which
+need a global fill shared across ASIDs, still pass. The sweep starts at
+5 cycles after beat 0, the first load whose tag read the fill latency
+covers; at offsets 5 to 11 the first load's replay is still in the bank,
+and the case still asks for a 7-cycle hit.
+
+The bank and then the top were laid out again from synthesis at commit
+``9ed24e1``, with every script and setting unchanged::
+
+  OVERFLOW repaired route: 433 tracks on 334 gcell edges
+  ROUTE 0 router violations
+  TIMING SS setup WNS 32.7 ps, TNS 0.0 ps, hold WNS 16.0 ps, TNS 0.0 ps
+  TIMING FF setup WNS 88.1 ps, TNS 0.0 ps, hold WNS 8.0 ps, TNS 0.0 ps
+
+========================  ===============  ===============
+figure                    bank-route-4     bank-route-5
+========================  ===============  ===============
+cells after synthesis     28,119           28,223
+cells after layout        41,274           41,961
+hold cells                7,102            7,541
+flow, routed              +20.6 / +2.7     +32.7 / +8.0
+sign-off setup (SS)       +22.3 ps         +34.2 ps
+sign-off hold (FF)        +2.6 ps          +8.0 ps
+sign-off shift setup      +1,820 ps        +2,224 ps
+power                     76.01 mW         76.09 mW
+wire length               0.524 m          0.520 m
+ir, VDD / VSS             0.40% / 0.37%    0.40% / 0.37%
+mutants, all / control    28/30, 17/20     28/30, 17/20
+========================  ===============  ===============
+
+The worst hold path at FF is now a tag write (``u_tag/tag_word[15]``
+into ``g_tag[2]``'s write data, +8.0 ps); the scan link inside the miss
+queue that bounded bank-route-4 at +2.6 ps is no longer the worst. The
+change adds nine 12-bit ASID compares (one for each entry and one for
+the allocating read), in line with the 104 more cells after synthesis;
+the netlist was not searched for them. ``make signoff
+SIGNOFF_FLAGS=--record`` at commit ``4bf84ed``: SIGNOFF PASS l1d_bank,
+28 checks (``runs/signoff_l1d_bank.txt``), in 800 s on 12 threads. The
+mutant draw's survivors are the five of bank-route-4 with the same
+numbers (4, 27, 94, 107, 108).

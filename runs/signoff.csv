@@ -19,15 +19,15 @@ l1d_bank,bench_fill_latency_cycles,5
 l1d_bank,bench_fill_lines_per_clock,0.5
 l1d_bank,bench_hit_latency_cycles,7
 l1d_bank,bench_hits_per_clock,2
-l1d_bank,cell_area_um2,6883.95
+l1d_bank,cell_area_um2,6925.89
 l1d_bank,core_area_um2,22836.8
 l1d_bank,die_area_um2,23510.3
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,1
-l1d_bank,hold_slack_ns,0.002625
+l1d_bank,hold_slack_ns,0.007989
 l1d_bank,period_ns,1
-l1d_bank,power_mw,76.0068
-l1d_bank,setup_slack_ns,0.022261
-l1d_bank,synth_cells,28119
+l1d_bank,power_mw,76.0889
+l1d_bank,setup_slack_ns,0.034176
+l1d_bank,synth_cells,28223
 l1d_bank,timed_endpoints,58278
-l1d_bank,wire_length_um,524232
+l1d_bank,wire_length_um,520097
