@@ -320,3 +320,23 @@ macros.
      - 0 router violations
      - 91,413 (cells)
      - top_route.rst
+   * - bank-route-5
+     - l1d_bank
+     - GDS (shared fills counted only under the fill's ASID, or any ASID for a global fill); full sign-off, SIGNOFF PASS (make signoff --record at 4bf84ed)
+     - +32.7 (flow); +34.2 (sign-off)
+     - 0
+     - +8.0 (FF, flow and sign-off)
+     - 433 (against derated capacity)
+     - 0 router violations
+     - 41,961 (cells)
+     - bank_route.rst
+   * - top-route-19
+     - l1d
+     - GDS on bank-route-5; flat timing in both modes; SIGNOFF PASS, 29 checks (make signoff --record at 4bf84ed)
+     - +4.0 (flow); +3.6 (sign-off); +5.3 (flat)
+     - 0
+     - +4.3 (FF, flow, sign-off and flat)
+     - 46
+     - 0 router violations
+     - 93,637 (cells)
+     - top_route.rst
