@@ -10,9 +10,9 @@ the bank in another top.
 
 The behaviour at the ports is given in Interface of the L1 data cache,
 and the structure and budgets in the Manacor-L1 specification. Figures
-come from the final layouts of run top-route-18 (``l1d``) and run
-bank-route-4 (``l1d_bank``), and from the hand-off views written from
-them at commit e412915, unless a row says otherwise. A build from a
+come from the final layouts of run top-route-19 (``l1d``) and run
+bank-route-5 (``l1d_bank``), and from the hand-off views written from
+them at commit 3dd5595, unless a row says otherwise. A build from a
 clean checkout reproduces both layouts exactly (the same DEF files).
 
 Views
@@ -147,10 +147,10 @@ straps of its rail under it (one at the die edges), at five points over
 The specification gives each rail 3% of static drop: 0.45% to the bank
 and 2.55% to the top, a split taken from the sign-off command's own
 figures at each level (specification, Layers). From the top's recording
-run at commit e412915 on top-route-18 (power run at the command's
-corner, the top 648.9 mW in all, each bank 76.0 mW from the bank's run
-of bank-route-4) and ``make ir-spread`` on that run's power and drop
-results:
+run in ``make signoff`` at commit 4bf84ed on top-route-19 (power run at
+the command's corner, the top 649.2 mW in all, each bank 76.1 mW from the
+bank's run of bank-route-5) and ``make ir-spread`` on that run's power
+and drop results:
 
 =====================================================  ==========  ==========
 drop                                                   VDD         VSS
@@ -158,10 +158,10 @@ drop                                                   VDD         VSS
 bank alone, its own run                                0.40%       0.37%
 top, each bank's current spread as its own run draws   0.99%       1.10%
 it (own check ``ir-spread``, worst position)
-top, worst node anywhere (``ir-spread``: VDD at a      1.13%       1.17%
-west-edge filler, VSS at a clock buffer in the band)
+top, worst node anywhere (``ir-spread``: VDD at a      1.20%       1.10%
+west-edge filler, VSS at a feed point of ``u_bank4``)
 both levels at the worst position (``ir-spread``)      1.39%       1.47%
-top, the sign-off command's model (each bank's         1.43%       2.40%
+top, the sign-off command's model (each bank's         1.43%       2.41%
 current at the middle of its strap pins)
 =====================================================  ==========  ==========
 
@@ -182,8 +182,8 @@ reference of every port budget, and not by the latest register. The
 Liberty views give the clock tree path from ``clk`` to the earliest and
 the latest register with the 5% derates, which bracket that mean.
 
-The table below is from the hand-off views of top-route-18 (``make
-handoff`` at commit e412915): the mean register arrival is the one that
+The table below is from the hand-off views of top-route-19 (``make
+handoff`` at commit 3dd5595): the mean register arrival is the one that
 the constraint writer reports for the reference pin's choice, the
 Liberty clock tree paths are the views' own, and the bank clock pins'
 mean is the flow's report of the routed layout.
@@ -193,19 +193,19 @@ corner   mean register         Liberty clock tree   bank clock pins,
          arrival (ps)          path, rise, zero     mean (ps)
                                slew (ps)
 =======  ====================  ===================  ====================
-SS       486.4                 448.0 to 495.4       263.8
-TT       381.0                 355.8 to 390.3       not reported
-FF       325.8                 303.3 to 336.8       187.4
+SS       501.4                 464.0 to 521.8       266.8
+TT       393.5                 367.4 to 417.1       not reported
+FF       336.7                 312.3 to 362.7       188.9
 =======  ====================  ===================  ====================
 
-For the bank alone the mean register arrival is 227.4 ps at SS, 174.8 ps
-at TT and 147.0 ps at FF, and its views' clock tree path runs from 196.3
-to 243.4 ps at SS, 152.6 to 189.5 ps at TT and 128.6 to 160.8 ps at FF
-(run bank-route-4, extracted with via resistance). In the top the eight
-bank clock pins stay within 8.7 ps of each other at SS and 6.9 ps at
+For the bank alone the mean register arrival is 243.7 ps at SS, 184.3 ps
+at TT and 152.8 ps at FF, and its views' clock tree path runs from 208.7
+to 249.4 ps at SS, 159.9 to 192.6 ps at TT and 133.5 to 162.6 ps at FF
+(run bank-route-5, extracted with via resistance). In the top the eight
+bank clock pins stay within 15.9 ps of each other at SS and 14.9 ps at
 FF, against a limit of 20 ps. Timed flat, the banks' mean register
-arrival lies -5.8 to +3.4 ps from the top's at SS and +2.9 to +10.1 ps at
-FF (flat timing of top-route-18).
+arrival lies -15.4 to +1.9 ps from the top's at SS and -8.7 to +6.9 ps at
+FF (flat timing of top-route-19).
 
 The port registers sit close to the mean arrival, which the budgets
 count from. The table gives their clock latency in the final layout.
@@ -214,8 +214,8 @@ count from. The table gives their clock latency in the final layout.
 corner   west (LSU) registers    east (L2)           offset from the mean
          (ps)                    registers (ps)      arrival (ps)
 =======  ======================  ==================  ======================
-SS       467.3 to 495.2          476.2 to 494.1      -19.1 to +8.8
-FF       318.0 to 335.2          313.2 to 329.2      -12.6 to +9.4
+SS       482.3 to 510.7          490.1 to 506.9      -19.1 to +9.3
+FF       329.1 to 343.6          321.9 to 337.0      -14.8 to +6.9
 =======  ======================  ==================  ======================
 
 Reset
@@ -254,11 +254,11 @@ Both levels have full scan, with every clock gate's test enable on
 ``scan_en``. In the mission mode ``scan_en`` must be held at 0. In the
 shift mode it is high, every clock gate is open and the chains shift at
 100 MHz. ``scan_en`` has its own buffer tree inside the top, which
-takes 1.00 to 1.96 ns at SS from the port to the banks (``u_bank0``
+takes 1.03 to 1.98 ns at SS from the port to the banks (``u_bank0``
 nearest, ``u_bank7`` farthest; flat timing of the shift mode on
-top-route-18). The bank takes 6.5 ns outside for ``scan_en`` in the
+top-route-19). The bank takes 6.5 ns outside for ``scan_en`` in the
 shift mode, the top's 4.0 ns at its port and the tree, and the flat run
-checks that budget at every position (5.00 to 5.97 ns on top-route-18).
+checks that budget at every position (5.02 to 5.99 ns on top-route-19).
 
 There are sixteen chains. Chain 2b+c runs from ``scan_in[2b+c]``
 through a segment of top flip-flops, chain c of ``u_bank<b>`` (5,393
@@ -266,7 +266,7 @@ cells for chain 0, 5,392 for chain 1) and a second top segment near the
 west edge to ``scan_out[2b+c]``. ASAP7's scan flip-flop has an inverting
 output only, so the data inverts at every cell; chains 0, 2, 4, 7, 9, 10,
 12, 14 and 15 end with the data true, the others inverted. Lengths from
-the scan shift check of the final netlist of top-route-18 (``make
+the scan shift check of the final netlist of top-route-19 (``make
 scan-shift-top``):
 
 =======  ======  =======  ======  =======  ======  =======  ======
@@ -288,8 +288,8 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of
 ``l1d``. In the delivered SDC that reference is written out as the
 clock pin of one register, the one nearest the mean at every corner
-(``u_rsp_gather/gathered_p0[370]$_DFF_P_/CLK`` in the hand-off views
-of top-route-18), given to
+(``u_lsu_port0/skid_payload[306]$_DFF_P_/CLK`` in the hand-off views
+of top-route-19), given to
 ``set_input_delay`` and ``set_output_delay`` by ``-reference_pin``. A
 timer that lacks ``-reference_pin`` can use ``-clock clk`` and add that
 pin's clock latency at the corner, which is close to the mean register
@@ -318,14 +318,16 @@ The budgets assume the following of the LSU and the L2:
 - Inputs are driven as by a BUFx4_ASAP7_75t_R, and each output sees at
   most 5 fF.
 
-The margin on these paths is thin. The sign-off timing of top-route-18
-met setup at SS with +8.1 ps (``lsu0_req_wdata[226]`` into the LSU
-port's head register) and hold at FF with +3.9 ps over all paths
-(``lsu0_req_wdata[493]``). The hold figure holds for the BUFx4 driver
-only. With an ideal input transition, as the hand-off timing views are
-written, the least hold slack at FF is -1.4 ps (``lsu1_req_valid`` into
-``u_lsu_port1/head_valid``, in the session that writes the FF view), and
-three L2 fill inputs lie between -1.3 and -0.8 ps. A stronger driver than BUFx4, or an input that changes
+The margin on these paths is thin. The sign-off timing of top-route-19
+met setup at SS with +3.6 ps (``lsu0_req_wdata[17]`` into the LSU port's
+head register) and hold at FF with +4.3 ps over all paths (a scan link
+in the fill port; the inputs lie above it). The input hold margin holds
+for the BUFx4 driver only. With an ideal input transition, as the hand-off timing views are
+written, the least hold slack at FF is -1.7 ps (``lsu1_req_addr[0]``
+into ``u_lsu_port1/head_payload[20]``, in the session that writes the FF
+view of top-route-19), and 16 endpoints lie below 0: two LSU port 1
+head registers and 14 entries of the fill port, down to -1.5 ps. A
+stronger driver than BUFx4, or an input that changes
 before the edge, must be met by a new budget and a new layout of
 ``l1d``, as must a neighbour that takes more than its setup budget.
 
@@ -386,5 +388,5 @@ taken again once better models are at hand.
   netlists together and are the better reference for the bank ports.
 - The SPEF files of all corners carry the platform's one RC model.
 - The top's drop run counts each bank by the power of the bank's own run
-  (76.0 mW for bank-route-4) and assumes the bump
+  (76.1 mW for bank-route-5) and assumes the bump
   pattern above.

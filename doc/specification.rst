@@ -438,23 +438,24 @@ counts, without fill, tap and decap cells:
 ==============  =======  ===============  ============  ============
 level           plan     after synthesis  after layout  layout run
 ==============  =======  ===============  ============  ============
-l1d_bank, each  24,000   28,119           41,274        bank-route-4
-l1d, own cells  18,000   45,673           91,413        top-route-18
-all             210,000  about 271,000    421,605       both
+l1d_bank, each  24,000   28,223           41,961        bank-route-5
+l1d, own cells  18,000   45,673           93,637        top-route-19
+all             210,000  about 272,000    429,325       both
 ==============  =======  ===============  ============  ============
 
-The bank is 17% over the plan after synthesis. Layout adds 13,200 cells
-a bank (bank-route-4, ``make bank-cell-classes``): 7,102 hold cells
-(about 5,900 of them on scan inputs for the shift), 3,133 repair buffers and
-resized cells, 2,433 port buffers and 710 clock buffers; bank-route-2 on
+The bank is 18% over the plan after synthesis. Layout adds 13,700 cells
+a bank (bank-route-5, ``make bank-cell-classes``): 7,541 hold cells
+(6,350 of the 7,362 that hold repair names drive a scan input, for the
+shift), 3,390 repair buffers and resized cells, 2,434 port buffers and
+728 clock buffers; bank-route-2 on
 the first cut of the port budgets added 15,300, 9,537 of them hold cells.
 The top's own logic is 2.5 times the plan after synthesis, mostly the two
 seven-entry response FIFOs with their gather registers and the
-registers of the request and fill buses. Layout adds 45,700 cells
-there (top-route-18): port buffers (2,998), column taps (5,048),
-repeaters and setup buffers on the band's long nets (22,280), the
-scan-enable tree (1,419), the clock tree (1,550), hold cells (11,731:
-770 input hold chains and 10,961 from hold repair) and 805 ECO cells,
-while repair rebuilt 417 cells of logic and removed 508, counted by
+registers of the request and fill buses. Layout adds 48,000 cells
+there (top-route-19): port buffers (2,998), column taps (5,048),
+repeaters and setup buffers on the band's long nets (24,269), the
+scan-enable tree (1,418), the clock tree (1,551), hold cells (11,748:
+767 input hold chains and 10,981 from hold repair) and 955 ECO cells,
+while repair rebuilt 947 cells of logic and removed 970, counted by
 ``make top-cell-classes``. The sizing parameter is already at the
 smallest accepted depth, and no logic was added to reach a size.

@@ -11,87 +11,82 @@ responses and runs the L2 link.
 <img src="doc/images/l1d_routed.png" width="480" alt="routed top">
 <img src="doc/images/l1d_bank_routed.png" width="140" alt="routed bank">
 
-The routed top (run top-route-18, supply straps hidden): eight banks in
+The routed top (run top-route-19, supply straps hidden): eight banks in
 two rows of four, north row mirrored, the band of top logic between them,
 the LSU ports in the west strip and the L2 ports in the east strip. The
-routed bank (run bank-route-4): data macros in two facing pairs on the far
+routed bank (run bank-route-5): data macros in two facing pairs on the far
 edge, the tag and directory row above them, logic toward the 2,436 signal
 pins on the band edge. The top's global-route congestion map of run
-top-route-18 is `doc/images/l1d_groute_congestion.svg`.
+top-route-19 is `doc/images/l1d_groute_congestion.svg`.
 
 **Status: both levels are signed off on the current layouts,
-bank-route-4 and top-route-18.** They carry the two load-ordering mends
-of the miss queue and the `scan_en` timing across the bank boundary (see
-Changes since release 1.1).
+bank-route-5 and top-route-19.** They carry the load-ordering mends of
+the miss queue, the shared-fill rule counted only under the fill's ASID
+(or any ASID for a global fill), and the `scan_en` timing across the
+bank boundary (see Changes since release 1.1).
 
-- `l1d_bank`: **SIGNOFF PASS**, 28 checks, in `make signoff
-  SIGNOFF_FLAGS=--record` at commit `abc196e`, which rebuilt both levels
-  and ran every own check (`runs/signoff_l1d_bank.txt`).
-- `l1d`: **SIGNOFF PASS**, 29 checks, in the top's recording run
-  `signoff run signoff/l1d.toml --record` on the same layouts, with the
-  working tree at commit `e412915` and the bank's report of `abc196e` in
-  place (`runs/signoff_l1d.txt`). No sign-off input changed between the
-  two commits. The top's run inside `make signoff` at `abc196e` had
-  failed levels alone, since the target then started it beside the
-  bank's run and it read the bank's report before that existed
-  (`runs/signoff_l1d_top-route-18.txt`); the target now runs the bank
-  first.
-- Own checks of `make signoff` at `abc196e`, all passed: the floorplan
-  checks of both levels, the four-state reset check, scan shift through
-  every chain of both levels (16 top chains, 103,741 scan cells), the
-  SLVT share, and flat timing of both levels at all eight positions
-  (mission mode setup +7.6 ps at SS, hold +2.6 ps at FF; shift mode
-  setup +2,297 ps, hold +2.6 ps at FF; `scan_en` reaches the banks 5.00
-  to 5.97 ns after their reference register against the 6.5 ns budget).
+- `l1d_bank`: **SIGNOFF PASS**, 28 checks, and `l1d`: **SIGNOFF PASS**,
+  29 checks, both in `make signoff SIGNOFF_FLAGS=--record` at commit
+  `4bf84ed`, which rebuilt both levels from synthesis, ran the bank's
+  sign-off, then the top's beside the own checks, then flat timing
+  (`runs/signoff_l1d_bank.txt`, `runs/signoff_l1d.txt`).
+- Own checks of the same target, all passed: the floorplan checks of
+  both levels, the four-state reset check, scan shift through every
+  chain of both levels (16 top chains, 103,741 scan cells), the SLVT
+  share, and flat timing of both levels at all eight positions (mission
+  mode setup +5.3 ps at SS, hold +4.3 ps at FF; shift mode setup
+  +2,688 ps, hold +4.3 ps at FF; `scan_en` reaches the banks 5.02 to
+  5.99 ns after their reference register against the 6.5 ns budget).
   The drop analysis `make ir-spread` was run on the top's recording run.
 
 These are recording runs in the working tree, not a release run from a
 clean checkout; `runs/signoff.csv` holds both levels' rows from them.
 The last release is 1.1 (commit `2557c72`, see Release 1.1), which has
 both load-ordering defects; no release run of the mended design has
-been made. The hand-off views of the current layouts were written by
-`make handoff` at commit `e412915`.
+been made. The hand-off views of the current
+layouts were written by `make handoff` at commit `3dd5595`.
 
-The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. Two changes
+The RTL was frozen at commit `1d9f591` with `MQ_DEPTH` 8. Three changes
 have been made since: commit `d2cbdb7` makes every miss-queue entry
-reachable, and commit `e6f6ff7` mends two load-ordering defects
-(specification, section RTL freeze).
+reachable, commit `e6f6ff7` mends two load-ordering defects, and commit
+`9ed24e1` counts a fill as shared only with reads under its own ASID, or
+any ASID for a global fill (specification, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the final layouts, runs bank-route-4 and top-route-18
-(built at commit `abc196e`), from the sign-off command's recording runs
-of the bank (`make signoff` at `abc196e`, `runs/signoff_l1d_bank.txt`)
-and of the top (at `e412915`, `runs/signoff_l1d.txt`), and from the own
-checks named in each row, run in `make signoff` at `abc196e`. The bench
-figures are from the workload run of the testbench.
+Figures come from the final layouts, runs bank-route-5 and top-route-19
+(built at commit `9ed24e1`), from the sign-off command's recording runs
+of both levels in `make signoff SIGNOFF_FLAGS=--record` at `4bf84ed`
+(`runs/signoff_l1d_bank.txt`, `runs/signoff_l1d.txt`), and from the own
+checks named in each row, run in the same target. The bench figures are
+from the workload run of the testbench.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +22.3 ps, hold +2.6 ps at FF (sign-off) | bank-route-4 |
-| core clock, top | 1.0 GHz | sign-off: setup +8.1 ps at SS, hold +3.9 ps at FF, both modes | top-route-18 |
-| scan shift, top and banks | 100 MHz | sign-off: setup +2,297 ps at SS (`scan_en` into `u_bank7`), hold +3.9 ps at FF | top-route-18 |
-| core clock, both levels flat | 1.0 GHz | setup +7.6 ps (SS); hold +17.4 ps (SS), +2.6 ps (FF); shift mode setup +2,297 ps, `scan_en` at every bank within its 6.5 ns budget | own check `flat-timing`, top-route-18 |
+| core clock at SS 0.63 V 100 C, bank | 1.0 GHz | setup +34.2 ps, hold +8.0 ps at FF (sign-off) | bank-route-5 |
+| core clock, top | 1.0 GHz | sign-off: setup +3.6 ps at SS, hold +4.3 ps at FF, both modes | top-route-19 |
+| scan shift, top and banks | 100 MHz | sign-off: setup +2,686 ps at SS (`scan_en` into `u_bank7`), hold +4.3 ps at FF | top-route-19 |
+| core clock, both levels flat | 1.0 GHz | setup +5.3 ps (SS); hold +10.1 ps (SS), +4.3 ps (FF); shift mode setup +2,688 ps, `scan_en` at every bank within its 6.5 ns budget | own check `flat-timing`, top-route-19 |
 | hits per clock | >= 2 | 2.0 | bench workload |
 | fill lines per clock, one bank | >= 0.5 | 0.5 | bench workload |
 | hit latency | <= 8 cycles | 7 | bench workload |
 | fill latency | <= 7 cycles | 5 | bench workload |
 | miss-queue entries a bank | 8 | 8, every entry allocated in the full-queue case | bench `test=fills` |
-| LSU port budgets | 650 ps in and out | constrained and met (setup +8.1 ps at `lsu0_req_wdata[226]`) | top-route-18 |
-| L2 port budgets | 450 ps in and out | constrained and met | top-route-18 |
-| bank port budgets | derived from the flat run | applied for 23 of 24 groups; port-0 store data at the first cut's 600 ps setup (see Open) | bank-route-4 |
-| bank port slack, all eight positions, flat | >= 0 | setup in >= 63.3 ps, out >= 83.0 ps; hold in >= 127.5 ps, out >= 59.8 ps at SS | own check `flat-timing`, top-route-18 (by group for top-route-17 in `runs/port_budgets_top-route-17.txt`) |
-| bank starting utilization | 52% | 52.15% (outline at freeze; the check allows 1 point) | bank-route-4, own check `bank-check` |
-| channels between banks | <= 12 um | 11.02 um (column origins 134.352 um apart, bank 123.336 um wide; the setting of 10.8 um rounds up to the placement grid) | top-route-18 |
-| static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-4 |
-| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.40% (sign-off ir passes, with each bank at its own run's 76.0 mW) | top-route-18 |
-| power, whole block (TT, workload) | no limit | 648.9 mW (sign-off power, each bank 76.0 mW) | top-route-18 |
-| bank clock pins balanced | within 20 ps | 8.7 ps at SS, 6.9 ps at FF (routed, flow) | top-route-18 |
-| SLVT share | at most 32% of cells | bank 8.6%, top's own 20.5%, all 11.2% (3,539, 18,753 and 47,065 cells) | own check `vt-share`, bank-route-4, top-route-18 |
-| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-4, top-route-18 |
-| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 28,119 after synthesis, 41,274 after layout | bank-route-4 |
-| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 91,413 after the ECO | top-route-18 |
-| cells, all (210,000 in the plan) | | about 271,000 after synthesis, 421,605 after layout | |
+| LSU port budgets | 650 ps in and out | constrained and met (setup +3.6 ps at `lsu0_req_wdata[17]`) | top-route-19 |
+| L2 port budgets | 450 ps in and out | constrained and met | top-route-19 |
+| bank port budgets | derived from the flat run | applied for 23 of 24 groups; port-0 store data at the first cut's 600 ps setup (see Open) | bank-route-5 |
+| bank port slack, all eight positions, flat | >= 0 | setup in >= 43.8 ps, out >= 44.7 ps; hold in >= 135.7 ps, out >= 59.4 ps at SS | own check `flat-timing`, top-route-19 (by group for top-route-17 in `runs/port_budgets_top-route-17.txt`) |
+| bank starting utilization | 52% | 52.22% (outline at freeze; the check allows 1 point) | bank-route-5, own check `bank-check` |
+| channels between banks | <= 12 um | 11.02 um (column origins 134.352 um apart, bank 123.336 um wide; the setting of 10.8 um rounds up to the placement grid) | top-route-19 |
+| static IR drop, bank share | <= 0.45% | VDD 0.40%, VSS 0.37% (sign-off ir passes) | bank-route-5 |
+| static IR drop, top share | <= 2.55% | VDD 1.43%, VSS 2.41% (sign-off ir passes, with each bank at its own run's 76.1 mW) | top-route-19 |
+| power, whole block (TT, workload) | no limit | 649.2 mW (sign-off power, each bank 76.1 mW) | top-route-19 |
+| bank clock pins balanced | within 20 ps | 15.9 ps at SS, 14.9 ps at FF (routed, flow) | top-route-19 |
+| SLVT share | at most 32% of cells | bank 7.3%, top's own 19.1%, all 9.9% (3,076, 17,890 and 42,498 cells) | own check `vt-share`, bank-route-5, top-route-19 |
+| die area | at most 23,511 and 325,100 um2 | bank 23,510 um2, top 323,798 um2 (602.640 x 537.300 um) | bank-route-5, top-route-19 |
+| cells, bank (24,000 in the plan, 48,000 in the limits) | synthesis at most 72,000 | 28,223 after synthesis, 41,961 after layout | bank-route-5 |
+| cells, top's own (18,000 in the plan, 36,000 in the limits) | synthesis at most 54,000 | 45,673 after synthesis, 93,637 after the ECO | top-route-19 |
+| cells, all (210,000 in the plan) | | about 272,000 after synthesis, 429,325 after layout | |
 
 ## What is closed and what is open
 
@@ -116,6 +111,13 @@ Closed:
   earlier one (`runs/bank_route.rst`, Run bank-route-4). A third directed
   case there catches the top draw's new survivor on pinned slots (a store
   taken ahead of a woken load's replay must leave the copy alone);
+- the shared-fill rule counted only under the fill's ASID, or any ASID
+  for a global fill (commit `9ed24e1`, Bank pipeline, Shared fills):
+  before it, two address spaces that used one VA line on non-global
+  pages hid each other's fills, and a later load of the line missed
+  where it had to hit. A directed case in `test=hazards` (26 cases)
+  misses on all 26 on the old RTL and on none on the mended one
+  (`runs/bank_route.rst`, Run bank-route-5);
 - `scan_en` timed across the bank boundary: the timing views of both
   levels keep its setup and hold arcs, so the top's sign-off times the
   shift-mode path from its port to each bank; `make flat-timing` runs the
@@ -128,27 +130,27 @@ Closed:
   group's margin taken from the change of its share between two layouts
   of the same netlists, hold budgets from the top's least delay in both
   modes, and applied: the bank closes at them (bank-route-3, and
-  bank-route-4 on the mended RTL), the top is rebuilt on that bank, and
+  bank-route-4 and bank-route-5 on the mended RTL), the top is rebuilt on that bank, and
   the flat run checks every position (`runs/port_budgets_top-route-17.txt`,
   before and after by group). The port-0 store data keep the first cut's
   setup budget (see Open);
 - the bank: GDS, Liberty views one corner a session, a balancing view for
   the top's tree, routed abstract, the outline at RTL freeze kept;
-  **SIGNOFF PASS l1d_bank** on bank-route-4 at `abc196e`; its cells by
-  class (`make bank-cell-classes`): 41,274 after layout;
-- the top's layout on that bank (top-route-18), **SIGNOFF PASS l1d**
-  in its recording run at `e412915`, 29 checks; its static drop is
+  **SIGNOFF PASS l1d_bank** on bank-route-5 at `4bf84ed`; its cells by
+  class (`make bank-cell-classes`): 41,961 after layout;
+- the top's layout on that bank (top-route-19), **SIGNOFF PASS l1d**
+  in the same recording run, 29 checks; its static drop is
   judged by the sign-off command against the top's share (2.55%), and
   `make ir-spread` stays as the grid's design analysis;
 - the top's die within its goal (602.640 x 537.300 um, 323,798 um2);
 - the top's supply grid, sized for the banks' current (specification,
   Power grid), with straps over the banks within the deck's maximum
   width;
-- `runs/signoff.csv`: the bank's rows from the recording run of
-  bank-route-4 (`runs/signoff_l1d_bank.txt`), the top's from the
-  recording run of top-route-18 (`runs/signoff_l1d.txt`);
-- hand-off views of bank-route-4 and top-route-18 (`make handoff` at
-  `e412915`, with a manifest) and the integration notes
+- `runs/signoff.csv`: both levels' rows from the recording run of
+  bank-route-5 and top-route-19 (`runs/signoff_l1d_bank.txt`,
+  `runs/signoff_l1d.txt`);
+- hand-off views of bank-route-5 and top-route-19 (`make handoff` at
+  `3dd5595`, with a manifest) and the integration notes
   (`doc/integration.rst`), including how to derive the bank's budgets
   for another top; the views of both levels carry `scan_en` arcs for the
   chip's shift mode;
@@ -172,9 +174,9 @@ Open:
   run). Every position passes flat with the bank as built (see the
   table).
 Weaknesses found and listed:
-- The top's global route leaves 30 tracks over the adjusted capacity on
-  29 gcell edges in top-route-18 (57 on 52 in top-route-17), in the band
-  over the first and second columns and at the east strip's fence edge.
+- The top's global route leaves 46 tracks over the adjusted capacity on
+  41 gcell edges in top-route-19 (30 on 29 in top-route-18), in the band
+  beside the first column and at the east strip's fence edge.
   The router reports free tracks on every such edge: the overflow is into
   the 20% held back for detailed routing, which then routes with no
   violation. The cause is the two response FIFOs' 3,555 entry registers
@@ -182,28 +184,29 @@ Weaknesses found and listed:
   horizontal layers are fullest (guide counts in `runs/top_route.rst`).
   Detailed routing was started anyway, which departs from the rule of
   routing in detail only with no overflow.
-- The LSU and L2 inputs have a narrow window at both ends (setup +8.1 ps
-  at SS on `lsu0_req_wdata[226]`, hold +3.9 ps at FF on
-  `lsu0_req_wdata[493]`, sign-off of top-route-18): the input delay counts from the reference register's
-  clock and the capture from the port register's, so the 5% derates on
-  about 500 ps of tree take some 50 ps of the window.
+- The LSU and L2 inputs have a narrow window at both ends (setup +3.6 ps
+  at SS on `lsu0_req_wdata[17]`, sign-off of top-route-19; hold +4.3 ps
+  at FF on `lsu0_req_wdata[364]` in flat timing): the input delay counts
+  from the reference register's clock and the capture from the port
+  register's, so the 5% derates on about 500 ps of tree take some 50 ps
+  of the window.
 - The input hold margin rests on the BUFx4 driver of the constraints.
   With an ideal input transition, as the top's hand-off timing views are
-  written, hold at FF is -1.4 ps on `lsu1_req_valid` and down to -1.3 ps
-  on three L2 fill inputs (the session that writes the FF view of
-  top-route-18); the integration notes state the limit on the driver.
-- The top's own cells (45,673 after synthesis, 91,413 after the ECO) are
+  written, hold at FF is -1.7 ps on `lsu1_req_addr[0]`, with 16
+  endpoints below 0 (two LSU port 1 head registers and 14 fill-port
+  entries; the session that writes the FF view of top-route-19, -1.4 ps
+  and four endpoints on top-route-18); the integration notes state the
+  limit on the driver.
+- The top's own cells (45,673 after synthesis, 93,637 after the ECO) are
   well above the plan's 18,000, mostly the response FIFOs, the gather
   register, repeaters on the band and hold cells (specification, Sizes
   at MQ_DEPTH 8).
-- About 5,900 of the bank's 7,102 hold cells pad scan inputs for the shift
-  mode: chains are stitched by location, so links join registers on
+- 6,350 of the 7,362 cells that hold repair added to the bank (7,541 hold
+  cells by class, bank-route-5) pad scan inputs for the shift mode: chains are stitched by location, so links join registers on
   different gated subtrees. Stitching by clock subtree would remove most
   of them; it is not done (`runs/bank_route.rst`).
-- The bank's hold margin at FF is +2.6 ps in sign-off (bank-route-4, a
-  scan link inside the miss queue), against +10.2 ps in bank-route-3.
 - The top's `scan_en` reaches the banks through a chain of slew-repair
-  buffers (0.89 to 2.00 ns at SS), not a planned tree; the shift mode
+  buffers (1.03 to 1.98 ns at SS on top-route-19), not a planned tree; the shift mode
   meets timing by over 2 ns and the bank's budget allows for it.
 - Random traffic in the bench does not reach either load-ordering defect
   (none of the five bench seeds nor seeds 6 to 45 did on the old RTL);
@@ -213,6 +216,12 @@ Weaknesses found and listed:
   cycle 2, though modelled, is never exercised: no configuration within
   the five-minute limit reaches that race, so the directed case is its
   only check (`doc/model.rst`, Results).
+- The shared-fill defect under two ASIDs cost hits, not data, so the
+  random runs, which check data, cannot show it; the directed case is
+  its only check. Its sweep asks for a 7-cycle hit also at offsets where
+  the first load's replay is still in the bank, which the interface does
+  not clearly exclude from contention; the Murphi models give each name
+  its own VA line, so they do not reach this case.
 - Five mutants of the bank's draw and six of the top's survive, none
   visible at a port of `l1d` under legal stimulus by the argument and
   probe counts recorded for each (`runs/bank_route.rst`,
@@ -264,7 +273,11 @@ Changes since release 1.1:
 - the interface, bank port and pipeline notes corrected where they were
   false or silent (`1dda3ce`);
 - the Murphi models with shared fills, a load-after-load property and two
-  configurations of their own (`6752c74`).
+  configurations of their own (`6752c74`);
+- a fill counted as shared only with reads under its own ASID, or any
+  ASID for a global fill, with a directed testbench case (`9ed24e1`,
+  `fdf3d32`), and both levels laid out and signed off again
+  (bank-route-5, top-route-19).
 
 Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
@@ -283,7 +296,8 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `11cb7dc` in 8 min 29 s.
+a clean clone of `4bf84ed` in 11 min 40 s; the commits after it change
+records, documents, pictures and this README.
 
 ## Release 1.0
 
@@ -318,12 +332,12 @@ checkout.
 The tools that each step runs, and their versions, are listed in
 `tools/README.rst`. The project needs the `signoff` command installed on
 the machine; only its SIGNOFF PASS counts as signed off. A full sign-off
-run of the top needs about 33 GB of memory and two and a half to three hours on 10 threads (3 h 0 min alone at
-`e412915`, 3 h 30 min in `make signoff` at `abc196e` beside the own
-checks); `make signoff`
-from a clean checkout took 2 h 46 min on 15 cores (commit `2557c72`), with the two levels' runs side
-by side. The target now runs the bank's sign-off first (about 45 minutes more), because the top's
-run reads the bank's report. The
+run of the top needs about 33 GB of memory and two and a half to three hours on 10 threads
+(2 h 36 min in `make signoff` at `4bf84ed` beside the own checks, 3 h 0 min alone at `e412915`).
+`make signoff` on built layouts took 3 h 8 min at `4bf84ed`: the bank's sign-off first (13 min on
+12 threads), since the top's run reads the bank's report, then the top's, then flat timing. From a
+clean checkout it took 2 h 46 min on 15 cores (commit `2557c72`), with the two levels' runs then
+side by side; the layouts of both levels add about 15 minutes. The
 top's run writes about 16 GB of reports; the run of `2aa5a20` stopped when
 the disk filled, so keep some 40 GB free for `make signoff`.
 
