@@ -296,8 +296,7 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `4bf84ed` in 11 min 40 s; the commits after it change
-records, documents, pictures and this README.
+a clean clone of `4f2478f` in 8 min 58 s.
 
 ## Release 1.0
 
