@@ -27,8 +27,9 @@ bank boundary (see Changes since release 1.1).
 
 - `l1d_bank`: **SIGNOFF PASS**, 28 checks, and `l1d`: **SIGNOFF PASS**,
   29 checks, both in `make signoff SIGNOFF_FLAGS=--record` at commit
-  `4bf84ed`, which rebuilt both levels from synthesis, ran the bank's
-  sign-off, then the top's beside the own checks, then flat timing
+  `4bf84ed` on the layouts built from synthesis at `9ed24e1` (no layout
+  input changed between the two commits): the bank's sign-off, then the
+  top's beside the own checks, then flat timing
   (`runs/signoff_l1d_bank.txt`, `runs/signoff_l1d.txt`).
 - Own checks of the same target, all passed: the floorplan checks of
   both levels, the four-state reset check, scan shift through every
