@@ -297,7 +297,7 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `4f2478f` in 8 min 58 s.
+a clean clone of `4f2478f` in 8 min 58 s; the later commits change this README and a run record only.
 
 ## Release 1.0
 
