@@ -572,6 +572,18 @@ module l1d_tb;
       sb.error($sformatf("%s: %0d line reads reached the L2, expected %0d", what, sb.l2_reads - start, count));
   endfunction
 
+  // A load of a resident line with nothing contending.
+  task automatic expect_hit(int port, logic [11:0] asid, logic [47:0] va, string what);
+    lsu_op load;
+    int    reads_before;
+    reads_before = sb.l2_reads;
+    load = lsu[port].push(new_load(port, asid, va, "resident line"));
+    wait_done(load, what);
+    if (load.t_done - load.t_accept != HIT_CYCLES || sb.l2_reads != reads_before)
+      sb.error($sformatf("%s: port %0d load va %h answered after %0d cycles with %0d line reads, expected a hit in %0d cycles with none",
+                         what, port, va, load.t_done - load.t_accept, sb.l2_reads - reads_before, HIT_CYCLES));
+  endtask
+
   // The half line as the L2 left it after this store.
   function automatic bit stored_half(lsu_op store, output logic [511:0] data);
     half_history h;
@@ -2819,6 +2831,165 @@ module l1d_tb;
       foreach (stores[i]) wait_done(stores[i], "directory entries across a walk");
       for (int j = 0; j < 3; j++) void'(lsu[j % 2].push(new_load(j % 2, asid_a, va[j], "first name after the store")));
       drain("directory entries across a walk read back");
+    end
+
+    // A load of a nonzero ASID misses and its read is held at the L2 across a
+    // flush, which announces a remap of the page in some cases. The flush makes
+    // the read stale, so its fill serves that load only. In the first shape a
+    // load of the same name taken after the acknowledgement must send a read of
+    // its own, and a load taken once the stale fill has answered must wait for
+    // that newer read. In the second shape nothing else is taken before the
+    // stale fill, and the next load must miss. The line then hits in both.
+    // Packets carry no random unused fields from here on, so a flush carries
+    // 0 in the ASID field, which no read of these cases uses.
+    set_backpressure(0);
+    l2.junk_pct = 0;
+    for (int t = 0; t < 16; t++) begin
+      string           what;
+      mapping          page;
+      logic [11:0]     asid;
+      logic [47:0]     va;
+      logic [47:0]     other_va;
+      logic [43:0]     new_ppn;
+      longint unsigned line;
+      longint unsigned fresh_line;
+      cfg_packet       packet;
+      lsu_op           first;
+      lsu_op           second;
+      lsu_op           third;
+      int              port;
+      int              bank;
+      int              half;
+      int              reads_before;
+      bit              before_fill;
+      bit              remap;
+      bit              global_page;
+      port        = t % 2;
+      before_fill = (t / 2) % 2 == 0;
+      half        = (t / 4) % 2;
+      remap       = t % 3 == 1;
+      global_page = t % 8 == 5 || t % 8 == 6;
+      bank        = (3 * t + seed) % 8;
+      asid        = (t / 2) % 3 == 0 ? asid_a : ((t / 2) % 3 == 1 ? asid_b : asid_c);
+      what = $sformatf("flush with a read outstanding, case %0d (bank %0d, port %0d", t, bank, port);
+      if (remap) what = {what, ", remapping flush"};
+      if (global_page) what = {what, ", global page"};
+      if (before_fill) what = {what, ", load before the stale fill)"};
+      else what = {what, ", load after the stale fill)"};
+      page     = new_page(asid, t % 8, global_page, 1);
+      va       = va_of(page, t % 4, bank, half);
+      other_va = va_of(page, t % 4, bank, 1 - half);
+      line     = line_of(page, va);
+
+      // first load's read held across the flush
+      l2.hold_line(line);
+      reads_before = sb.l2_reads;
+      first = lsu[port].push(new_load(port, asid, va, "miss held across the flush"));
+      wait_reads(reads_before + 1, what);
+      if (remap) begin
+        new_ppn    = fresh_ppn();
+        fresh_line = {new_ppn, va[11:7]};
+        if (before_fill) l2.hold_line(fresh_line);
+        packet = l2.send_flush_remap(page, new_ppn);
+      end else begin
+        fresh_line = line;
+        packet = l2.send_flush();
+      end
+      wait_ack(packet, what);
+
+      if (before_fill) begin
+        // load before the stale fill
+        reads_before = sb.l2_reads;
+        second = lsu[1 - port].push(new_load(1 - port, asid, other_va, "same name after the flush"));
+        cycles(30);
+        expect_reads(reads_before, 1, $sformatf("%s: load taken after the acknowledgement", what));
+
+        // The plain flush leaves both reads on one physical line, so only the
+        // stale one is let through.
+        if (remap) l2.release_line(line);
+        else l2.pass_line(line, 1);
+        wait_done(first, what);
+        reads_before = sb.l2_reads;
+        third = lsu[port].push(new_load(port, asid, va, "same name after the stale fill"));
+        cycles(30);
+        expect_reads(reads_before, 0, $sformatf("%s: load taken after the stale fill, newer read outstanding", what));
+        if (third.done)
+          sb.error($sformatf("%s: load taken %0d after the stale fill answered in %0d cycles while the newer read was held, expected it to wait for that read",
+                             what, third.t_accept, third.t_done - third.t_accept));
+        l2.release_line(fresh_line);
+        wait_done(second, what);
+        wait_done(third, what);
+      end else begin
+        // load after the stale fill
+        l2.release_line(line);
+        wait_done(first, what);
+        reads_before = sb.l2_reads;
+        third = lsu[1 - port].push(new_load(1 - port, asid, other_va, "same name after the stale fill"));
+        wait_done(third, what);
+        expect_reads(reads_before, 1, $sformatf("%s: load taken after the stale fill", what));
+      end
+      drain(what);
+      expect_hit(port, asid, va, what);
+    end
+
+    // A load of ASID A misses and its read is held at the L2 across an
+    // invalidate of another ASID. The read is not stale, so a load of the same
+    // name taken after the acknowledgement must wait for it, and its fill
+    // must serve later lookups.
+    for (int t = 0; t < 8; t++) begin
+      string           what;
+      mapping          page;
+      logic [11:0]     asid;
+      logic [11:0]     other_asid;
+      logic [47:0]     va;
+      logic [47:0]     later_va;
+      longint unsigned line;
+      cfg_packet       packet;
+      lsu_op           first;
+      lsu_op           second;
+      int              port;
+      int              later_port;
+      int              bank;
+      int              half;
+      int              reads_before;
+      port       = t % 2;
+      later_port = (t / 2) % 2;
+      half       = (t / 4) % 2;
+      bank       = (3 * t + seed + 1) % 8;
+      asid       = t % 3 == 0 ? asid_b : asid_a;
+      case (t % 3)
+        0:       other_asid = asid_c;
+        1:       other_asid = asid_d;
+        default: other_asid = asid == asid_a ? asid_b : asid_a;
+      endcase
+      what = $sformatf("invalidate of another ASID with a read outstanding, case %0d (ASID %h, invalidate %h, bank %0d, ports %0d and %0d)",
+                       t, asid, other_asid, bank, port, later_port);
+      page     = new_page(asid, t % 8, 0, 1);
+      va       = va_of(page, (t + 1) % 4, bank, half);
+      later_va = va_of(page, (t + 1) % 4, bank, half ^ (t % 2));
+      line     = line_of(page, va);
+
+      // read held across the invalidate
+      l2.hold_line(line);
+      reads_before = sb.l2_reads;
+      first = lsu[port].push(new_load(port, asid, va, "miss held across the invalidate"));
+      wait_reads(reads_before + 1, what);
+      packet = l2.send_invalidate(other_asid);
+      wait_ack(packet, what);
+
+      // load of the same name waits
+      reads_before = sb.l2_reads;
+      second = lsu[later_port].push(new_load(later_port, asid, later_va, "same name after the invalidate"));
+      cycles(30);
+      expect_reads(reads_before, 0, $sformatf("%s: load taken after the acknowledgement", what));
+      if (second.done)
+        sb.error($sformatf("%s: load taken %0d answered in %0d cycles while the read was held, expected it to wait for that read",
+                           what, second.t_accept, second.t_done - second.t_accept));
+      l2.release_line(line);
+      wait_done(first, what);
+      wait_done(second, what);
+      drain(what);
+      expect_hit(1 - port, asid, va, what);
     end
   endtask
 

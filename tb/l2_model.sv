@@ -39,7 +39,7 @@ package l2_model;
   class cfg_packet;
     logic [2:0]  kind;
     logic [11:0] asid;
-    mapping      retiring;              // page remapped ahead of this invalidate
+    mapping      retiring;              // page remapped ahead of this packet
     mapping      announcing;            // its new mapping, applied from the send
     lsu_op       sent_first[$];         // stores that must reach the L2 before the ack
     longint      t_sent = -1;
@@ -155,6 +155,15 @@ package l2_model;
     function cfg_packet send_remap(mapping old, logic [43:0] ppn);
       cfg_packet p;
       p = send_invalidate(old.asid);
+      p.announcing = sb.remap(old, ppn);
+      p.retiring   = old;
+      return p;
+    endfunction
+
+    // The same with a flush, which removes every line and so may announce any remap.
+    function cfg_packet send_flush_remap(mapping old, logic [43:0] ppn);
+      cfg_packet p;
+      p = send_flush();
       p.announcing = sb.remap(old, ppn);
       p.retiring   = old;
       return p;
