@@ -100,7 +100,9 @@ otherwise.
      - high
      - Outstanding reads are marked stale; a stale fill serves only its
        own waiting loads.
-     - bench runs ``test=config`` (load miss outstanding across a remap and an invalidate)
+     - bench runs ``test=config`` (load miss outstanding across a remap and
+       an invalidate; a read held across a flush, with and without a remap,
+       and across an invalidate of another ASID, which must leave it alone)
    * - C3
      - Load L misses, store S to the line misses; the fill installs, the
        echo invalidates, and L's replay misses and returns S's data.

@@ -157,6 +157,30 @@ Caught now
 
 - **23** (bit 6 of ``~onehot`` inverted in the ``dir_invalidate`` clear of ``u_tag.valid_next``, i.e. set 1 way 2): an alias fill that should invalidate slot (set 1, way 2) leaves it valid (and any other ``dir_invalidate`` clears that slot). New case at the end of ``test_fills``: four lines fill set 1 of bank 0, the one in way 2 is loaded under another name, a store goes through that name, and a load through the old name must miss and return the store's bytes while the other three hit. The mutant returns stale data (``CHECK FAIL ... returned data that no legal order explains``) and sends no read. Caught in ``test=fills,seed=1``.
 - **96** (``u_queue.marks_left_sent`` inverted): after a queued entry leaves, ``mreq_drained`` drops for a cycle at every later unmarked send, which drops ``ack_hold`` three cycles later and lets the bank's later misses into the request chain ahead of the acknowledgement, so a bank that keeps sending keeps the acknowledgement back. New latency bound in doc/interface.rst (Configuration packets, Acknowledgement latency), checked by a monitor in ``l1d_tb`` on every packet that meets its conditions, plus a directed case in ``test_config`` (misses into bank 0 around a flush or an invalidate, 20 cases). The mutant exceeds the bound in 12 of the 16 flush cases (e.g. offered 31 cycles after the packet against a limit of 13). Caught in ``test=config,seed=1`` and ``seed=2``.
+- ``u_ctl.config_flush`` loaded with the inverse of the packet kind (``fill_kind != FILL_FLUSH``
+  in the packet register block of bank_ctl.sv), a one-line fault outside the draw: a flush then
+  marks stale only the outstanding reads under ASID 0 (its data field), which the bench never
+  uses, and an invalidate by ASID marks every read stale. Every bench run passed with it, since
+  every flush in the bench was a plain flush and only invalidates announced a remap. New cases
+  at the end of ``test_config``, 24 a seed, written from the interface (Configuration packets):
+  16 flushes with a read of a nonzero ASID held at the L2 (both ports, all eight banks, both
+  halves, four on global pages, five announcing a remap through a new flush variant of the L2
+  model), and 8 invalidates of another ASID with a read held. After a flush a load of the name
+  taken after the acknowledgement must send a read of its own, a load taken after the stale
+  fill must wait for that newer read or else miss, and after a remapping flush the reference
+  model checks the data. After an invalidate of another ASID the later load must wait for the
+  held read and the line must then hit in 7 cycles with no read. ``make bench-verilator`` at
+  ``78f0005``: all twelve runs pass, ``test=config`` 2,298 and 2,300 cycles longer for seeds 1
+  and 2. With the fault in a scratch copy, each ``test=config`` seed fails 45 checks::
+
+    flush, load after the acknowledgement: 0 line reads, expected 1          8
+    flush, load after the stale fill answered in 7 cycles, newer read held   8
+    flush, load after the stale fill: 0 line reads, expected 1               8
+    invalidate of another ASID, later load: 1 line read, expected 0          8
+    load data that no legal order explains (remapping flushes)              13
+
+  With ``config_flush`` held at 0 the 37 flush failures remain, with it held at 1 the 8
+  invalidate failures; the other ten runs pass in all three copies.
 
 Rebudget applied, runs bank-rebudget-3 to bank-rebudget-6 and bank-route-3
 --------------------------------------------------------------------------

@@ -42,6 +42,10 @@ bank boundary (see Changes since release 1.1).
 
 These are recording runs in the working tree, not a release run from a
 clean checkout; `runs/signoff.csv` holds both levels' rows from them.
+The testbench gained the stale-mark cases of `test=config` after them
+(commit `78f0005`, RTL and layouts unchanged), so their bench, coverage
+and mutant checks ran the earlier bench; CI runs those three checks of
+the top on the current one.
 The last release is 1.1 (commit `2557c72`, see Release 1.1), which has
 both load-ordering defects; no release run of the mended design has
 been made. The hand-off views of the current
@@ -119,6 +123,15 @@ Closed:
   where it had to hit. A directed case in `test=hazards` (26 cases)
   misses on all 26 on the old RTL and on none on the mended one
   (`runs/bank_route.rst`, Run bank-route-5);
+- stale marks by packet kind: a flush marks every outstanding line read
+  stale and an invalidate by ASID only that ASID's reads. Directed cases
+  at the end of `test=config` (24 a seed: flushes with a read held at the
+  L2, some announcing a remap, and invalidates of another ASID) check it
+  through line-read counts, hit latency and the data after a remapping
+  flush. A bank that swaps the two kinds passed every bench run before
+  them and fails 45 checks in each `test=config` seed now
+  (`runs/bank_route.rst`, Mutant survivors, Caught now). The RTL is
+  unchanged;
 - `scan_en` timed across the bank boundary: the timing views of both
   levels keep its setup and hold arcs, so the top's sign-off times the
   shift-mode path from its port to each bank; `make flat-timing` runs the
@@ -217,6 +230,11 @@ Weaknesses found and listed:
   cycle 2, though modelled, is never exercised: no configuration within
   the five-minute limit reaches that race, so the directed case is its
   only check (`doc/model.rst`, Results).
+- Random traffic announces every remap with an invalidate by ASID, and
+  the earlier directed cases used plain flushes only, so a flush's stale
+  marks are checked by the 16 directed flush cases alone, and an
+  invalidate's sparing of other ASIDs' reads (which costs hits, not
+  data) by the 8 directed invalidate cases alone.
 - The shared-fill defect under two ASIDs cost hits, not data, so the
   random runs, which check data, cannot show it; the directed case is
   its only check. Its sweep asks for a 7-cycle hit also at offsets where
@@ -278,7 +296,10 @@ Changes since release 1.1:
 - a fill counted as shared only with reads under its own ASID, or any
   ASID for a global fill, with a directed testbench case (`9ed24e1`,
   `fdf3d32`), and both levels laid out and signed off again
-  (bank-route-5, top-route-19).
+  (bank-route-5, top-route-19);
+- directed testbench cases for the stale marks of a flush and of an
+  invalidate by ASID, with a flush that announces a remap in the L2
+  model (`78f0005`).
 
 Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
 - the miss queue with every entry reachable: `ROOM_MIN` = 4, derived in
