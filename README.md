@@ -318,7 +318,10 @@ Changes since release 1.0 (`b83ea41`, judged at `e06557f`):
   line (`6518443`, `a854a9d`).
 
 CI (`bash .ci/run`, with an empty home folder) passed its seven steps on
-a clean clone of `4f2478f` in 8 min 58 s; the later commits change this README and a run record only.
+a clean clone of `72c7ac2` in 10 min 18 s, with the stale-mark cases in
+the top's bench check and the top's mutant draw at 28 of 30 and 16 of 20,
+the same survivors as in the recording run; later commits change this
+README only.
 
 ## Release 1.0
 
